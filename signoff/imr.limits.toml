@@ -1,0 +1,89 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+
+[power.macro_mw]
+fakeram_256x128 = 3.0
+fakeram_256x64 = 2.0
+fakeram7_64x256 = 2.0
+fakeregfile_128x64 = 1.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.port]]
+name = ["src_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["iedge_*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["lvl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["rec_*"]
+modes = ["func"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_mb_cycles"
+max = 420
+
+[[goal]]
+figure = "bench_loop_cycles"
+max = 24
