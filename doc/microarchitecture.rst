@@ -93,7 +93,10 @@ At the start of an intra macroblock ``mb_ctrl`` pulses ``lvl_alloc`` and
   63:0 and Cr in bits 127:64. ``lh_en`` then gives the header and commits the
   slot. ``lvl_out`` sends only the coded units.
 * ``rw_idx`` 0 to 23, the rebuilt blocks in source order, in any order of
-  writing. ``rec_commit`` releases the 24 words to the link.
+  writing. ``rec_out`` sends word ``i`` as soon as words 0 to ``i`` of the
+  macroblock are written, so that luma blocks leave one loop apart while the
+  link is free. ``rec_commit`` marks the macroblock's last write; the next
+  macroblock's words follow it.
 
 A word may be written once per macroblock. ``lvl_out`` gives the engine's
 write priority over its own read of the levels buffer, and retries the read.
