@@ -225,7 +225,7 @@ Configuration fetch
 When an intra header is written into a source buffer, IMR fetches, from the
 fabric domain, ``qp_y``, ``qp_c``, ``LAMBDA_MODE[qp_y]`` and ``LAMBDA_RQ[qp_y]``
 for that header's QP. The values are those in the registers at the fetch,
-which ends about 12 ``clk`` cycles after the header is taken. A write to
+which ends about 20 ``clk`` cycles after the header is taken. A write to
 ``QP_OFFSET`` or a table entry that meets a fetch may be seen by it or not:
 the order is free. A macroblock starts only when its fetch has ended.
 
