@@ -19,7 +19,8 @@ The position of each macroblock is counted, never sent. A header with the
 picture-start flag places its macroblock at (0, 0). Every later header, intra
 or inter, advances the position by one in raster order, with the width taken
 from the header of that macroblock (``width_m1 + 1`` macroblocks). A picture
-has no stated height: rows continue until the next picture start.
+has no stated height: rows continue until the next picture start. A
+macroblock dropped for a framing error is not counted.
 
 The left neighbour exists when ``mb_x > 0``, the upper one when ``mb_y > 0``,
 the upper-left one when both hold, and the upper-right one when ``mb_y > 0``
@@ -211,7 +212,7 @@ context ``t`` is
 
 The context ``t`` is the number of nonzero levels already chosen in the unit,
 limited to 3, and starts at 0. Going through the unit's positions in scan
-order, each coefficient's candidate cost is
+order (the DC order for chroma DC), each coefficient's candidate cost is
 
 ``J(v) = d(v) + ((lambda_rq * R(v, t)) >> 4)``
 
@@ -223,11 +224,12 @@ Unit decision
 
 The unit's coding cost is the sum of the chosen ``J`` over its positions, and
 its skip cost is the sum of ``ez * ez`` over the same positions plus
-``lambda_rq >> 4``. The unit is coded when at least one chosen level is
-nonzero and the coding cost is less than the skip cost. Otherwise every level
-of the unit becomes zero. The outcome is the unit's coded flag: the
-coded-block flag of a luma block, the AC flag of a chroma block, or the DC
-flag of a chroma component.
+``lambda_rq >> 4``. Position 0 of a chroma AC unit is not one of its
+positions, so it adds to neither cost and does not change the context. The
+unit is coded when at least one chosen level is nonzero and the coding cost is
+less than the skip cost. Otherwise every level of the unit becomes zero. The
+outcome is the unit's coded flag: the coded-block flag of a luma block, the AC
+flag of a chroma block, or the DC flag of a chroma component.
 
 Dequantization and inverse transforms
 -------------------------------------
