@@ -133,3 +133,129 @@ outside cycles 0 to 4 and 9, the SATD input outside 1 to 5, the forward
 transform outside 10 and 11, the requantizer's start outside 12 (with its
 groups), the dequantizer outside 16 to 19, the inverse transform outside 20
 and 21 and reconstruction outside 22. ``mb_ctrl`` holds the slot table.
+
+Macroblock sequence
+-------------------
+
+``mb_ctrl`` starts an intra macroblock in the cycle where ``mb_avail``,
+``mb_intra``, ``lvl_slot_ok`` and ``rec_space_ok`` are all high. In that
+cycle it pulses ``lvl_alloc`` and ``rec_alloc``, the edge store reads the
+line memories and the read of source block 0 is decided. Cycle 0 of luma
+block 0 is the third cycle after the start. The 16 luma blocks follow back to
+back, and the cycle after the last one writes the macroblock header
+(``lh_en``), stores the bottom row of luma in the line memories and pops the
+macroblock. ``rec_commit`` is asserted with the last ``rw_en`` of the
+macroblock (block 15). The header fields of the oldest macroblock are used
+directly from ``src_ingest`` until the pop.
+
+The enables and selects that ``mb_ctrl`` gives the datapath units come from
+registers. Each event is therefore decided one cycle before the cycle that
+the tables of this chapter give for it, and the edge store registers the
+neighbours of the block predicted in the next cycle.
+
+The predicted mode of a block is taken from the modes chosen so far in the
+macroblock and from the four modes of the right column of the macroblock
+before, which ``mb_ctrl`` keeps. After an inter macroblock those four count
+as DC.
+
+An inter macroblock is taken only while no intra macroblock is in process.
+The edge store then reads the three corner samples of its column, raises
+``iedge_ready`` and writes the four beats of the matching burst: the bottom
+rows into the line memories and the right columns into the left-column
+registers. The macroblock is popped in the cycle after the last beat.
+
+Chroma slot table
+-----------------
+
+Chroma work is placed in luma blocks 0 to 7 of each macroblock, by the
+block's number ``b`` and the loop cycle, and never changes with the data
+apart from the skip of the mapped mode when DC is the only chroma candidate.
+Chroma block ``c`` counts Cb blocks 0 to 3 and then Cr blocks 0 to 3.
+
+=========  ===============  ==============================================
+Block      Cycles           Chroma work
+=========  ===============  ==============================================
+0          11 + ``c``       source read of block ``c``, then prediction
+                            with the mapped mode, SATD input two cycles
+                            after the read and ``satd_value`` five cycles
+                            after it
+1          11 + ``c``       the same with DC
+2          5                chroma mode chosen
+2          11 + ``c``       source read, prediction with the chosen mode,
+                            forward transform; ``W[0][0]`` kept four cycles
+                            after the read
+2          19 and 20        Cb DC transform and its requantizer start
+2, 3       23 and 0         Cr DC transform and its requantizer start
+3 to 6     16 and 20        source read of AC block ``2 (b - 3)`` and
+                            ``2 (b - 3) + 1``, which starts the chain below
+=========  ===============  ==============================================
+
+The cost of a chroma candidate is the sum of ``satd_value`` over the eight
+blocks, with ``satd_cost`` taken for block 0 so that the mode bits are
+counted once. A DC unit ends ``3 + G`` cycles after its start. Its final
+levels then go to the inverse DC transform (``idc_en``), and the Cr
+completion writes level word 24.
+
+An AC chain runs in fixed steps from its source read in cycle ``r``:
+
+==================  ==============================================
+Cycle               Step
+==================  ==============================================
+r + 1               prediction with the chosen mode
+r + 2               residual and forward transform
+r + 4               requantizer start (AC)
+r + 7 + G           final levels: level word, AC flag, dequantization
+                    of group 0
+r + 7 + G + g       dequantization of group ``g``, from ``rq_levels``
+r + 7 + 2G          inverse transform with the DC term (``ix_dc_sel``)
+r + 8 + 2G          prediction again
+r + 9 + 2G          reconstruction with the residual
+r + 10 + 2G         reconstruction word and chroma edges written
+==================  ==============================================
+
+With ``RQ_LANES = 4`` this gives the following use of each unit in every
+block of 24 cycles. The chains of blocks 3 to 6 end in blocks 4 to 7.
+
+====================  ===========  ==========================================
+Unit                  Luma         Chroma
+====================  ===========  ==========================================
+source read           21           11 to 18; 16 and 20
+predictor             0 to 4, 9    12 to 19; 17 and 21; 8 and 12
+SATD input            1 to 5       13 to 20
+forward transform     10           13 to 20; 18 and 22
+requantizer start     12           20 and 0
+dequantizer           16 to 19     3 to 6 and 7 to 10
+inverse transform     20           7 and 11; inverse DC in 3 and 7
+reconstruction        22           9 and 13
+level words           19           3 and 7
+reconstruction words  23           10 and 14
+====================  ===========  ==========================================
+
+All chroma work of a macroblock ends in its luma block 7, so the chroma
+edges are in place long before the next macroblock costs its chroma. The
+throughput run gives 392 cycles between starts of consecutive intra
+macroblocks with ``RQ_LANES = 4`` and 360 with ``RQ_LANES = 8``.
+
+Edge store
+----------
+
+The line memories hold one word per macroblock column. At the start of an
+intra macroblock in column ``x`` the edge store reads column ``x`` from all
+four, and in the next cycle column ``x + 1`` of the left luma half when the
+upper-right macroblock exists. Since these reads follow the writes of the
+macroblock before, pictures one or two macroblocks wide need no forwarding.
+The luma bottom row is written in the cycle after block 15. The Cb and Cr
+bottom rows are written when their block 3 is rebuilt, with the bottom row
+of block 2 held until then.
+
+Inside the macroblock the edge store keeps a row of 16 samples and a column
+of 16 samples, which each rebuilt block updates with its bottom row and
+right column. The column left after block 15 is the left neighbour of the
+next macroblock. The above-left samples of the 16 blocks are kept in a grid
+of their own, loaded from the row above, the left column and the corner at
+the start and from the bottom-right sample of each rebuilt block, because
+the row and column have been overwritten by the time a block needs them.
+The corner of a macroblock is the last sample of the row above of the
+macroblock before, or, after an inter macroblock, the sample that the edge
+store read before writing its bottom row. The chroma right columns of a
+macroblock replace the left columns only at its end.
