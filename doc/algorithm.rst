@@ -59,12 +59,12 @@ down-left (DDL), 4 diagonal down-right (DDR), 5 vertical-right (VR),
 6 horizontal-down (HD), 7 vertical-left (VL) and 8 horizontal-up (HU).
 The directional ones, in angular order, and the HEVC angle each stands for:
 
-===================  ===  ===  ===  ===  ===  ===  ===  ===
-Position p            0    1    2    3    4    5    6    7
-H.264 mode            8    1    6    4    5    0    7    3
-Centre (HEVC mode)    6    10   14   18   22   26   30   34
-HEVC modes mapped     2-7  8-11 12-15 16-19 20-23 24-27 28-31 32-34
-===================  ===  ===  ===  ===  ===  ===  ===  ===
+===================  =====  =====  =====  =====  =====  =====  =====  =====
+Position p           0      1      2      3      4      5      6      7
+H.264 mode           8      1      6      4      5      0      7      3
+Centre (HEVC mode)   6      10     14     18     22     26     30     34
+HEVC modes mapped    2-7    8-11   12-15  16-19  20-23  24-27  28-31  32-34
+===================  =====  =====  =====  =====  =====  =====  =====  =====
 
 For an HEVC mode ``m`` of 2 to 34 the nearest direction is the one at the
 position p whose range holds ``m``. The candidate list is, in this order:
@@ -152,7 +152,7 @@ For each macroblock, with the header's ``qp`` and the offsets of the
 * ``lambda_mode = LAMBDA_MODE[qp_y]`` and ``lambda_rq = LAMBDA_RQ[qp_y]``.
 
 The tables and offsets are those in force when the macroblock's header was
-written into a source buffer (``doc/interface.rst``, configuration fetch).
+written into a source buffer (Interface chapter, Configuration fetch).
 
 Forward transform
 -----------------

@@ -4,7 +4,7 @@ Interface
 IMR has four streaming links on the core clock ``clk``, an AHB-Lite slave on
 the fabric clock ``hclk``, and the scan ports. This chapter gives everything
 that can be seen at the ports and registers. The values that the output links
-carry are defined in ``doc/algorithm.rst``.
+carry are defined in the Processing chapter.
 
 Ports
 -----
@@ -162,7 +162,7 @@ complement value:
 1. each coded luma block in block order: four beats, beat j holding scan
    positions ``4j`` to ``4j+3``, position ``4j+i`` at bits ``16i+15:16i``;
 2. the Cb DC levels when the Cb DC flag is set: one beat, in the order of
-   ``doc/algorithm.rst``; then the Cr DC levels likewise;
+   the Processing chapter; then the Cr DC levels likewise;
 3. each chroma block whose AC flag is set (Cb blocks 0 to 3, then Cr): four
    beats as for luma, with position 0 zero.
 
@@ -193,22 +193,23 @@ of that word, whatever ``hsize`` says. It inserts no wait state, except after
 a fabric reset (below). An address outside the map gets a two-cycle ERROR
 response; a read of it returns zero and a write changes nothing.
 
-=====================  ====  =========  ======================================
-Address                Acc.  Reset      Register
-=====================  ====  =========  ======================================
-0x000                  RO    0x494D5201 ``ID``
-0x004                  RW    0          ``QP_OFFSET``: bits 5:0 luma offset,
-                                        bits 12:8 chroma offset, both two's
-                                        complement; other bits read zero
-0x008                  RO    0          ``STATUS``: bit 0 ``busy``, bit 1
-                                        ``src_err``, bit 2 ``iedge_err``
-0x00C                  RO    0          ``MB_COUNT``: bits 15:0, macroblocks
-                                        done since the core reset
-0x100 + 4 qp (0..51)   RW    see text   ``LAMBDA_MODE[qp]``, bits 15:0
-0x200 + 4 qp (0..51)   RW    see text   ``LAMBDA_RQ[qp]``, bits 15:0
-=====================  ====  =========  ======================================
+=====================  ====  ==========  ======================================
+Address                Acc.  Reset       Register
+=====================  ====  ==========  ======================================
+0x000                  RO    0x494D5201  ``ID``
+0x004                  RW    0           ``QP_OFFSET``: bits 5:0 luma offset,
+                                         bits 12:8 chroma offset, both two's
+                                         complement; other bits read zero
+0x008                  RO    0           ``STATUS``: bit 0 ``busy``, bit 1
+                                         ``src_err``, bit 2 ``iedge_err``
+0x00C                  RO    0           ``MB_COUNT``: bits 15:0, macroblocks
+                                         done since the core reset
+0x100 + 4 qp (0..51)   RW    see text    ``LAMBDA_MODE[qp]``, bits 15:0
+0x200 + 4 qp (0..51)   RW    see text    ``LAMBDA_RQ[qp]``, bits 15:0
+=====================  ====  ==========  ======================================
 
-The reset values of the lambda tables are given in ``doc/algorithm.rst``.
+The reset values of the lambda tables are given in the Processing chapter
+(Lambda reset values).
 Bits above 15 of the tables and above 12 of ``QP_OFFSET`` read zero.
 
 ``busy`` is high while a macroblock is held in a source buffer, in process,

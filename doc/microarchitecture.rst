@@ -28,21 +28,21 @@ Conventions
 Units and latencies
 -------------------
 
-=============  =======================================================  ===========
-Unit           Does                                                      Latency
-=============  =======================================================  ===========
-``intra_pred`` one 4x4 prediction, luma mode or chroma mode and block    1
-``satd``       SATD and cost (``satd_value``, ``satd_cost``)            3
-               running minimum of luma candidates (``best_mode4``)       4
-``fwd_xform``  residual and 4x4 forward transform                       2
-               2x2 chroma DC transform                                   1
-``requant``    group ``g`` of a unit started in cycle ``t``              ``4 + g``
-               unit decision and final levels (``rq_done``)             ``3 + G``
-``dequant``    one group of levels                                       1
-``inv_xform``  4x4 inverse transform with optional DC term               2
-               inverse chroma DC transform and scaling                   1
-``recon``      prediction plus residual, clipped                        1
-=============  =======================================================  ===========
+==============  ===================================================  ===========
+Unit            Does                                                 Latency
+==============  ===================================================  ===========
+``intra_pred``  one 4x4 prediction, luma mode or chroma mode         1
+``satd``        SATD and cost (``satd_value``, ``satd_cost``)        3
+\               running minimum of luma candidates                   4
+``fwd_xform``   residual and 4x4 forward transform                   2
+\               2x2 chroma DC transform                              1
+``requant``     group ``g`` of a unit started in cycle ``t``         ``4 + g``
+\               unit decision and final levels (``rq_done``)         ``3 + G``
+``dequant``     one group of levels                                  1
+``inv_xform``   4x4 inverse transform with optional DC term          2
+\               inverse chroma DC transform and scaling              1
+``recon``       prediction plus residual, clipped                    1
+==============  ===================================================  ===========
 
 ``G = 16 / RQ_LANES`` is the number of groups of a unit. ``requant`` takes a
 new unit every ``G`` cycles. It takes the 16 coefficients in raster order
@@ -53,7 +53,7 @@ them until the next ``rq_done``. For chroma DC the four coefficients stand in
 elements 0 to 3 of ``rq_coef`` in the DC order. For chroma AC element 0 is
 ignored and its level is zero.
 
-``intra_pred`` receives the mode as four copies (``pred_mode4``), copy ``i``
+``intra_pred``  receives the mode as four copies (``pred_mode4``), copy ``i``
 driving lanes ``4i`` to ``4i+3``, and ``satd`` keeps its winning mode as four
 such copies (``best_mode4``), so that the winner's fan-out to the 16 lanes is
 split four ways. For luma, ``nb_above`` holds ``p[0..7, -1]`` with the
@@ -118,7 +118,7 @@ Cycle    Work
 12       ``rq_start``; groups 0 to 3 visible in cycles 16 to 19
 16 - 19  dequantization of group ``g`` in cycle ``16 + g``
 19       coded-block flag visible (``rq_done``)
-20 - 21 inverse transform, rows then columns
+20 - 21  inverse transform, rows then columns
 22       reconstruction, with the residual when the flag is set
 23       rebuilt edges written into the edge store; the next block's cycle 0
          follows

@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+case that fails under the plan as first written. A second review of the plan
+added cases S1 to S4. Test names are runs of the top-level testbench
+(``+test=NAME``), and runs are the layout and sign-off runs recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The lambda fetched at a macroblock's start belongs to the next macroblock, so a QP change gives wrong levels, and the first macroblock after reset runs on an unloaded register
+     - serious
+     - Each header written into a source buffer starts the fetch for its own QP, and a macroblock starts only when its answer is held
+     - ``widths`` (QP changes every macroblock, starved input), ``core_reset`` and ``fabric_reset`` (first macroblock after each reset)
+   * - R2
+     - Status crosses only inside the per-macroblock handshake, so busy and the count stay stale when the engine is idle
+     - moderate
+     - Busy and the sticky errors cross as levels through two-flop synchronizers, the count as a Gray code
+     - ``ahb`` (reads after the last macroblock and after an error raised while idle)
+   * - R3
+     - The header needs 130 bits or more with the position
+     - moderate
+     - The position is not sent; ingest counts it from the picture start and the width
+     - the header bit map of the Interface chapter, ``widths``
+   * - R4
+     - A unit stalled by back-pressure has its clock gate closed, so its synchronous reset never acts
+     - serious
+     - The synchronized reset opens every clock gate of its domain
+     - ``core_reset`` (reset with ``lvl_ready`` and ``rec_ready`` low, and with ``src_valid`` low)
+   * - R5
+     - An AHB transfer in the first cycles after ``hresetn`` rises is dropped with OKAY
+     - serious
+     - A transfer taken while the synchronized reset is asserted is held with ``hreadyout`` low
+     - ``fabric_reset`` (write and read in the first cycle after the reset)
+   * - R6
+     - A core reset inside an inter macroblock's burst misaligns every later burst
+     - serious
+     - ``iedge_first`` marks a burst; the edge store discards beats up to it after a reset or a wrong count
+     - ``framing`` (bursts of three and five beats), ``core_reset``
+   * - R7
+     - Pictures one or two macroblocks wide read a line column before it is written
+     - moderate
+     - The edge store forwards the column from its bottom-row flops or waits for the write
+     - ``edges`` (widths 1 and 2, several rows)
+   * - R8
+     - Ready outputs fall one or two edges after the reset pin, so beats are taken during reset
+     - moderate
+     - Asynchronous-clear reset synchronizers whose output forces ready and valid low at once
+     - ``core_reset`` (reset with valid high on every link)
+   * - R9
+     - Zeroing a block at the inverse transform and the levels write costs about 650 cells
+     - serious
+     - Reconstruction adds the residual and the levels link sends levels only when the coded-block flag is set, so the change is on the flag alone
+     - ``single_level`` in both revisions, and the ECO run's disturbance figures
+   * - R10
+     - The locked cell ceiling of 100,000 is twice the estimate
+     - none
+     - Not adopted: the ceiling is twice the estimate on purpose, and ``RQ_LANES`` is set to come nearest 50,000
+     - the cell count of the first full synthesis in ``runs/``
+   * - R11
+     - A catch-all port budget of 3 ns binds the scan ports beyond the functional period
+     - moderate
+     - The catch-all is 30% of the delay's clock period; resets are bounded as asynchronous inputs
+     - sign-off's early run on every landing
+   * - S1
+     - A chroma DC level with no AC level in the block leaves three of four blocks rebuilt without their DC residual
+     - serious
+     - Each chroma component has a DC flag of its own, separate from the blocks' AC flags, and a chroma block is rebuilt with the DC term whatever its AC flag
+     - ``chroma_dc``, and the model's own test of the same case
+   * - S2
+     - After a core reset the sender's stale inter-edge bursts pair with the wrong macroblocks for good
+     - serious
+     - Each inter header and each inter-edge beat carries a sequence number; bursts that do not match the waiting header are discarded; after a core reset, source macroblocks are dropped up to a picture start
+     - ``core_reset`` (stale bursts offered after the reset), ``framing``
+   * - S3
+     - Link writes into a source buffer can hold off the engine's reads for longer than a loop
+     - moderate
+     - The engine's read always wins; the beat waits in the link register with ``src_ready`` low
+     - ``backpressure`` (a burst of 16 macroblocks after a source gap), ``workload``
+   * - S4
+     - No output space is reserved, so a long output stall overwrites levels and overflows the reconstruction FIFO
+     - serious
+     - A macroblock starts only when a levels slot is free and the reconstruction FIFO has 24 words free beyond those promised
+     - ``backpressure`` (stalls of 2,000 to 5,000 cycles on each output)
+
+Points left open by the review
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Resolution
+     - Covered by
+   * - Configuration fetch under a fabric reset
+     - After its reset the fabric side waits before it answers a   `
+     - `fabric_reset`` (reset
+   * - in mid-handshake
+     - pending request, so the answer register never changes       d while the core may still capture it
+     - uring fetches)
+   * - IR drop with the bump model
+     - The analysis feeds each rail at the bump points over the    s block
+     - ign-off ``ir``
+   * - M6 to M8 connection
+     - M7 via stacks join the M8 mesh to the M6 straps             s
+     - ign-off ``grid``, ``drc``
+   * - Hold buffering at macro pins in channels
+     - Channels sized for about five hold buffers an input         s
+     - ign-off ``slack`` at FF
+   * - Source reads blocked by ingest writes
+     - See S3                                                      `
+     - `backpressure``

@@ -1,0 +1,124 @@
+IMR specification
+=================
+
+IMR re-encodes the intra macroblocks of a decoded HEVC picture as H.264
+Intra4x4 macroblocks. For each 4x4 luma block it maps the HEVC intra mode to
+the nearest H.264 directions, predicts each candidate from rebuilt
+neighbours, costs it by Hadamard SATD, and codes the winner's residual with a
+rate-distortion-optimized requantizer. The rebuilt samples feed the next
+block. Chroma is treated alike, with one mode for the macroblock and the 2x2
+DC transform. Levels and rebuilt samples leave on separate links, so the
+entropy coder and the reference-picture writer downstream run independently.
+
+The transcoder chip holds four instances. Each serves one all-intra 1080p60
+channel or an equal load.
+
+Performance
+-----------
+
+A 1080p picture is 120 x 68 macroblocks (8,160), so one channel at 60
+pictures a second needs 489,600 macroblocks a second, and the four channels
+of an instance's share give 434 core cycles a macroblock at 850 MHz. IMR is
+specified for at most 420 cycles a macroblock in the worst case, which leaves
+3% of margin for gaps at picture starts and for inter macroblocks.
+
+The luma blocks of a macroblock depend on each other through their rebuilt
+edges, so the 16 blocks run one after another through a loop of 24 cycles:
+16 x 24 = 384 cycles. The 36 cycles left per macroblock cover the start of
+the macroblock, and chroma runs in the cycles of the loop that luma leaves
+free, so it adds nothing. The loop and the macroblock interval are measured
+by the testbench's throughput run and held by the sign-off goals
+``bench_loop_cycles`` (at most 24) and ``bench_mb_cycles`` (at most 420).
+
+The requantizer's width (``RQ_LANES``, coefficients a cycle) sets the size.
+It is 4, which makes each block's requantization four groups of four
+coefficients. Eight would save two cycles a block at about twice the
+requantizer's area.
+
+Clocks and modes
+----------------
+
+=========  ===========  ========  ==============================================
+Clock      Frequency    Mode      Use
+=========  ===========  ========  ==============================================
+``clk``    850 MHz      func      the whole datapath and every macro
+``hclk``   400 MHz      func      AHB-Lite registers and the fabric side of the
+                                  configuration crossing
+both       100 MHz      shift     scan shift, ``scan_en`` and ``test_mode`` high
+=========  ===========  ========  ==============================================
+
+``clk`` and ``hclk`` are asynchronous. The only paths between them are the
+configuration fetch (a four-phase handshake through two-flop synchronizers,
+with the answer held in a register that does not change while the
+acknowledge is high) and the status (levels through two-flop synchronizers,
+the macroblock count in Gray code). Both are bounded in the constraints by a
+maximum delay of one ``clk`` period, without clock latency.
+
+Timing is signed off at SS (0.63 V, 100 C) with maximum RC for setup and at
+FF with minimum RC for hold as well, with 5% on-chip variation, 35 ps of
+setup uncertainty on ``clk``, 75 ps on ``hclk`` and 8 ps of hold uncertainty.
+The SRAM macros have typical views only, so they carry a 10% derate, and
+every figure that rests on them is an estimate.
+
+Resets
+------
+
+``rst_n`` resets the core and ``hresetn`` the fabric side. Each is asserted
+asynchronously and released through a two-stage synchronizer of
+asynchronous-clear flops in its own domain, bypassed in ``test_mode``. Every
+other flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. The synchronized reset forces the links' ready and valid
+outputs low as soon as the pin falls, and opens every clock gate of its
+domain so that gated flops see it. What each reset alone does is given in the
+interface chapter.
+
+Clock gating and scan
+---------------------
+
+Each unit's pipeline is gated by one ICG cell through the ``clock_gate``
+wrapper, enabled by the unit's activity or by reset, with ``scan_en`` as the
+test enable. Every flop except the reset synchronizers' is a scan flop
+(``SDFHx1``, whose output is inverted). There are 16 chains on ``clk`` and
+two on ``hclk``, balanced within 5% in each domain, stitched by placement
+after global placement.
+
+Memories
+--------
+
+========================  ======================  =====  =======================
+Use                       Macro                   Count  Organisation
+========================  ======================  =====  =======================
+Source buffers            ``fakeram_256x128``     2      even and odd
+                                                         macroblocks, eight
+                                                         slots of 32 words
+Line SRAMs                ``fakeram_256x64``      4      one word a macroblock
+                                                         column: luma left and
+                                                         right halves, Cb, Cr
+Levels buffers            ``fakeram7_64x256``     2      16 levels a word, two
+                                                         slots of 32 words each
+Reconstruction FIFO       ``fakeregfile_128x64``  2      side by side, 128
+                                                         words of 128 bits
+========================  ======================  =====  =======================
+
+The line SRAMs hold 256 macroblock columns, so pictures up to 4,096 samples
+wide. The kit ships no simulation model for ``fakeram7_64x256`` and one with
+wrong ports for ``fakeregfile_128x64``, so the project has its own models of
+all four macros in ``sim/``.
+
+Power
+-----
+
+The static IR drop must stay within 2% on each rail. The analysis takes the
+macro powers of the specification (3 mW for each source buffer, 2 mW for
+each line SRAM and levels buffer, 1.5 mW for each FIFO) and feeds each rail at
+the chip's bump array over the block (16 um pads on a 50 um pitch).
+
+Functional change
+-----------------
+
+One functional ECO follows the netlist freeze: a 4x4 luma block whose final
+levels are a single level of magnitude one at scan position 6 or later is
+zeroed and its coded-block flag cleared. Because the coded-block flag alone
+decides whether reconstruction adds the residual and whether the levels link
+carries the block, the change is made on the flag in cycle 19 of the loop
+and adds no cycle. Both revisions are delivered.
