@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 
 build=${BUILD_DIR:-build/unit_pix}
 cases=${CASES:-tests/cases/unit_pix}
-cells=${CELL_MODELS:-$(ls sim/*.v 2>/dev/null)}
+cells=${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 units=${*:-intra_pred satd fwd_xform inv_xform recon}
 passed=0
 failed=0
@@ -27,8 +27,10 @@ for unit in $units; do
   sources="tests/unit/$bench.sv rtl/$unit.sv rtl/clock_gate.sv $cells"
 
   # lint
-  if verilator --lint-only -Wall -Wno-DECLFILENAME --top-module "$unit" rtl/"$unit".sv rtl/clock_gate.sv $cells \
-      > "$build/$unit.lint.log" 2>&1; then
+  # warnings inside the kit's cell models are not ours
+  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module "$unit" rtl/"$unit".sv rtl/clock_gate.sv $cells \
+      > "$build/$unit.lint.log" 2>&1
+  if ! grep -v "Exiting due to" "$build/$unit.lint.log" | grep -q "%Error\|%Warning-[A-Z]*: rtl/"; then
     passed=$((passed + 1))
   else
     echo "$unit: lint warnings, see $build/$unit.lint.log"
