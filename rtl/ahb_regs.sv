@@ -25,7 +25,8 @@ module ahb_regs (
   input  logic         hst_busy,
   input  logic         hst_src_err,
   input  logic         hst_iedge_err,
-  input  logic [15:0]  hst_mb_count
+  input  logic [15:0]  hst_mb_count,
+  input  logic         scan_en
 );
 
   localparam logic [31:0] ID_VALUE = 32'h494D5201;
@@ -101,8 +102,18 @@ module ahb_regs (
     end
   end
 
+  // clock gate of the registers
+  logic gclk;
+
+  clock_gate u_gate (
+    .clk     (hclk),
+    .en      (write_now | ~hrst_n),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
   // registers
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge gclk) begin
     if (!hrst_n) begin
       luma_offset   <= '0;
       chroma_offset <= '0;
@@ -113,7 +124,7 @@ module ahb_regs (
   end
 
   for (genvar qp = 0; qp < 52; qp++) begin : g_lambda
-    always_ff @(posedge hclk) begin
+    always_ff @(posedge gclk) begin
       if (!hrst_n) begin
         lambda_mode_tbl[16*qp +: 16] <= LAMBDA_MODE_RESET[16*qp +: 16];
       end else if (write_now && data_word == {PAGE_MODE, 6'(qp)}) begin
@@ -121,7 +132,7 @@ module ahb_regs (
       end
     end
 
-    always_ff @(posedge hclk) begin
+    always_ff @(posedge gclk) begin
       if (!hrst_n) begin
         lambda_rq_tbl[16*qp +: 16] <= LAMBDA_RQ_RESET[16*qp +: 16];
       end else if (write_now && data_word == {PAGE_RQ, 6'(qp)}) begin

@@ -22,10 +22,12 @@ module cfg_cdc (
   output logic         hst_busy,
   output logic         hst_src_err,
   output logic         hst_iedge_err,
-  output logic [15:0]  hst_mb_count
+  output logic [15:0]  hst_mb_count,
+  input  logic         scan_en
 );
 
   // core side of the handshake
+  // no clock gate on this side, since its flops are handshake state and a status register loaded every cycle
   typedef enum logic [1:0] {
     CORE_SETTLE,
     CORE_IDLE,
@@ -130,8 +132,20 @@ module cfg_cdc (
     end
   end
 
+  // clock gate of the QP and the answer
+  // qp_held is in the enable as well as the request, because a core reset can
+  // drop the request while the answer is still to be loaded
+  logic gclk;
+
+  clock_gate u_gate (
+    .clk     (hclk),
+    .en      (request_fabric | qp_held | ~hrst_n),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
   // the QP is taken only once the synchronized request shows it has settled
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge gclk) begin
     if (request_fabric && settled && !ack_fabric && !qp_held) begin
       qp_fabric <= fetch_qp;
     end
@@ -185,7 +199,7 @@ module cfg_cdc (
   assign mode_padded = {192'd0, lambda_mode_tbl};
   assign rq_padded   = {192'd0, lambda_rq_tbl};
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge gclk) begin
     if (qp_held) begin
       fetch_cfg <= {rq_padded[16*qp_y +: 16], mode_padded[16*qp_y +: 16], qp_c, qp_y};
     end

@@ -8,7 +8,8 @@ module dequant #(
   input  logic [1:0]             dq_grp_idx,
   input  logic [RQ_LANES*16-1:0] dq_lvl,
   input  logic [5:0]             dq_qp,
-  output logic [319:0]           dq_coef
+  output logic [319:0]           dq_coef,
+  input  logic                   scan_en
 );
 
   localparam int LANES = RQ_LANES;
@@ -75,6 +76,16 @@ module dequant #(
   assign qp_per = 4'(dq_qp / 6);
   assign qp_rem = 3'(dq_qp % 6);
 
+  // clock gate
+  logic gclk;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (dq_en | dq_clear | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
   // level * V << qp / 6, kept to the 20 bits that valid levels need
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [1:0]  scale;
@@ -97,7 +108,7 @@ module dequant #(
   for (genvar k = 0; k < 16; k++) begin : g_term
     localparam int RASTER = int'(zigzag(k));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (dq_en && dq_grp_idx == 2'(k / LANES))
         coef[RASTER] <= term[k % LANES];
       else if (dq_clear)

@@ -7,7 +7,8 @@ module fwd_xform (
   output logic [255:0] fx_coef,
   input  logic         dc_en,
   input  logic [63:0]  dc_in,
-  output logic [63:0]  dc_out
+  output logic [63:0]  dc_out,
+  input  logic         scan_en
 );
 
   logic gclk;
@@ -16,7 +17,7 @@ module fwd_xform (
   clock_gate u_gate (
     .clk     (clk),
     .en      (fx_en | row_valid | dc_en | ~rst_n),
-    .test_en (1'b0),
+    .test_en (scan_en),
     .gclk    (gclk)
   );
 

@@ -116,7 +116,8 @@ module imr #(
     .blk_rd_idx  (blk_rd_idx),
     .blk_rd_data (blk_rd_data),
     .src_err     (src_err),
-    .src_busy    (src_busy)
+    .src_busy    (src_busy),
+    .scan_en     (scan_en)
   );
 
   logic         st_busy;
@@ -156,7 +157,8 @@ module imr #(
     .hst_busy        (hst_busy),
     .hst_src_err     (hst_src_err),
     .hst_iedge_err   (hst_iedge_err),
-    .hst_mb_count    (hst_mb_count)
+    .hst_mb_count    (hst_mb_count),
+    .scan_en         (scan_en)
   );
 
   ahb_regs u_ahb_regs (
@@ -180,7 +182,8 @@ module imr #(
     .hst_busy        (hst_busy),
     .hst_src_err     (hst_src_err),
     .hst_iedge_err   (hst_iedge_err),
-    .hst_mb_count    (hst_mb_count)
+    .hst_mb_count    (hst_mb_count),
+    .scan_en         (scan_en)
   );
 
   // sequencer
@@ -452,7 +455,8 @@ module imr #(
     .nb_corner   (nb_corner),
     .nb_above_ok (nb_above_ok),
     .nb_left_ok  (nb_left_ok),
-    .pred_out    (pred_out)
+    .pred_out    (pred_out),
+    .scan_en     (scan_en)
   );
 
   satd u_satd (
@@ -469,7 +473,8 @@ module imr #(
     .satd_valid  (satd_valid),
     .satd_value  (satd_value),
     .satd_cost   (satd_cost),
-    .best_mode4  (best_mode4)
+    .best_mode4  (best_mode4),
+    .scan_en     (scan_en)
   );
 
   fwd_xform u_fwd_xform (
@@ -481,7 +486,8 @@ module imr #(
     .fx_coef (fx_coef),
     .dc_en   (dc_en),
     .dc_in   (dc_in),
-    .dc_out  (dc_out)
+    .dc_out  (dc_out),
+    .scan_en (scan_en)
   );
 
   requant #(
@@ -499,7 +505,8 @@ module imr #(
     .rq_grp_lvl   (rq_grp_lvl),
     .rq_done      (rq_done),
     .rq_coded     (rq_coded),
-    .rq_levels    (rq_levels)
+    .rq_levels    (rq_levels),
+    .scan_en      (scan_en)
   );
 
   dequant #(
@@ -512,7 +519,8 @@ module imr #(
     .dq_grp_idx (dq_grp_idx),
     .dq_lvl     (dq_lvl),
     .dq_qp      (dq_qp),
-    .dq_coef    (dq_coef)
+    .dq_coef    (dq_coef),
+    .scan_en    (scan_en)
   );
 
   inv_xform u_inv_xform (
@@ -526,7 +534,8 @@ module imr #(
     .idc_en    (idc_en),
     .idc_lvl   (idc_lvl),
     .idc_qp    (idc_qp),
-    .idc_out   (idc_out)
+    .idc_out   (idc_out),
+    .scan_en   (scan_en)
   );
 
   recon u_recon (
@@ -536,7 +545,8 @@ module imr #(
     .rc_pred (rc_pred),
     .rc_res  (ix_res),
     .rc_add  (rc_add),
-    .rc_out  (rc_out)
+    .rc_out  (rc_out),
+    .scan_en (scan_en)
   );
 
   // output buffers
@@ -561,7 +571,8 @@ module imr #(
     .lh_cbf      (lh_cbf),
     .lh_ac       (lh_ac),
     .lh_dc       (lh_dc),
-    .lvl_busy    (lvl_busy)
+    .lvl_busy    (lvl_busy),
+    .scan_en     (scan_en)
   );
 
   rec_out u_rec_out (
@@ -577,7 +588,8 @@ module imr #(
     .rw_idx       (rw_idx),
     .rw_data      (rc_out),
     .rec_commit   (rec_commit),
-    .rec_busy     (rec_busy)
+    .rec_busy     (rec_busy),
+    .scan_en      (scan_en)
   );
 
 endmodule

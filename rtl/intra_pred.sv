@@ -10,7 +10,8 @@ module intra_pred (
   input  logic [7:0]   nb_corner,
   input  logic         nb_above_ok,
   input  logic         nb_left_ok,
-  output logic [127:0] pred_out
+  output logic [127:0] pred_out,
+  input  logic         scan_en
 );
 
   // Directional luma modes read the edge line L K J I M A B C D E F G H,
@@ -73,7 +74,7 @@ module intra_pred (
   clock_gate u_gate (
     .clk     (clk),
     .en      (pred_en | ~rst_n),
-    .test_en (1'b0),
+    .test_en (scan_en),
     .gclk    (gclk)
   );
 

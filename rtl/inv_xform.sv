@@ -9,7 +9,8 @@ module inv_xform (
   input  logic         idc_en,
   input  logic [63:0]  idc_lvl,
   input  logic [5:0]   idc_qp,
-  output logic [79:0]  idc_out
+  output logic [79:0]  idc_out,
+  input  logic         scan_en
 );
 
   logic gclk;
@@ -18,7 +19,7 @@ module inv_xform (
   clock_gate u_gate (
     .clk     (clk),
     .en      (ix_en | row_valid | idc_en | ~rst_n),
-    .test_en (1'b0),
+    .test_en (scan_en),
     .gclk    (gclk)
   );
 

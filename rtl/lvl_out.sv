@@ -28,7 +28,8 @@ module lvl_out (
   input  logic [7:0]   lh_ac,
   input  logic [1:0]   lh_dc,
 
-  output logic         lvl_busy
+  output logic         lvl_busy,
+  input  logic         scan_en
 );
 
   localparam logic [4:0] HEADER_WORD = 5'd25;
@@ -138,6 +139,21 @@ module lvl_out (
   assign slot_done      = taken && lvl_last;
   assign advance        = taken && (state == HEADER_BEAT1 || (state == UNIT_SEND && unit_last_beat));
 
+  // clock gate of the beat registers
+  // a beat on the link opens the gate whether or not it is taken, which keeps
+  // lvl_ready off the gate's enable
+  logic gclk;
+  logic active;
+
+  assign active = (state == HEADER_WAIT) || (state == UNIT_WAIT) || lvl_valid;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (active | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -184,7 +200,7 @@ module lvl_out (
   end
 
   // the header flags in unit order: coded-block flags, DC flags, AC flags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state == HEADER_WAIT) begin
       remaining <= {ram_rdata[101:94], ram_rdata[103:102], ram_rdata[93:78]};
     end else if (advance) begin
@@ -192,13 +208,13 @@ module lvl_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (advance) begin
       unit <= next_unit;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state == UNIT_WAIT) begin
       beat <= (unit == 5'd17) ? 2'd1 : 2'd0;
     end else if (state == UNIT_SEND && taken) begin
@@ -206,14 +222,14 @@ module lvl_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state == HEADER_WAIT) begin
       beat0 <= ram_rdata[63:0];
       beat1 <= ram_rdata[103:64];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state == UNIT_WAIT) begin
       word <= ram_rdata;
     end

@@ -18,7 +18,8 @@ module rec_out (
   input  logic [127:0] rw_data,
   input  logic         rec_commit,
 
-  output logic         rec_busy
+  output logic         rec_busy,
+  input  logic         scan_en
 );
 
   // reservation: 24 words for each macroblock, freed as they are read
@@ -112,6 +113,7 @@ module rec_out (
   logic         spare_last;
   logic [127:0] spare_data;
   logic         head_valid;
+  logic         gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,7 +140,15 @@ module rec_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock gate of the queue's words
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (in_flight | spare_valid | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
     if (taken && spare_valid) begin
       rec_data <= spare_data;
       rec_last <= spare_last;
@@ -148,7 +158,7 @@ module rec_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (in_flight && head_valid && !taken) begin
       spare_data <= ram_rdata;
       spare_last <= in_flight_last;

@@ -5,7 +5,8 @@ module recon (
   input  logic [127:0] rc_pred,
   input  logic [255:0] rc_res,
   input  logic         rc_add,
-  output logic [127:0] rc_out
+  output logic [127:0] rc_out,
+  input  logic         scan_en
 );
 
   logic gclk;
@@ -13,7 +14,7 @@ module recon (
   clock_gate u_gate (
     .clk     (clk),
     .en      (rc_en | ~rst_n),
-    .test_en (1'b0),
+    .test_en (scan_en),
     .gclk    (gclk)
   );
 

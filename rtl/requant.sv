@@ -13,7 +13,8 @@ module requant #(
   output logic [RQ_LANES*16-1:0] rq_grp_lvl,
   output logic                   rq_done,
   output logic                   rq_coded,
-  output logic [255:0]           rq_levels
+  output logic [255:0]           rq_levels,
+  input  logic                   scan_en
 );
 
   localparam int LANES = RQ_LANES;
@@ -110,6 +111,7 @@ module requant #(
   logic [15:0] unit_lambda;
   logic [13:0] unit_mf [3];
   logic [2:0]  start_qp_rem;
+  logic        gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -124,7 +126,7 @@ module requant #(
 
   assign start_qp_rem = 3'(rq_qp % 6);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rq_start) begin
       unit_kind <= rq_kind;
       unit_qp <= rq_qp;
@@ -193,7 +195,7 @@ module requant #(
     end
 
     if (GROUPS == 2) begin : g_two
-      always_ff @(posedge clk) begin
+      always_ff @(posedge gclk) begin
         if (rq_start) begin
           next_coef <= rq_coef[16*zigzag(LANES+i) +: 16];
           next_mf <= mf_value(start_qp_rem, scale_class(zigzag(LANES+i)));
@@ -202,7 +204,7 @@ module requant #(
     end else begin : g_four
       logic [15:0] later_coef [2];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge gclk) begin
         if (rq_start) begin
           next_coef <= rq_coef[16*zigzag(LANES+i) +: 16];
           next_mf <= mf_value(start_qp_rem, scale_class(zigzag(LANES+i)));
@@ -247,7 +249,7 @@ module requant #(
       s2_valid <= s1_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s1_valid) begin
       s2_group <= s1_group;
       s2_shift <= s1_qp_per + 4'(s1_kind == KIND_DC);
@@ -346,7 +348,7 @@ module requant #(
       s3_valid <= s2_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s2_valid) begin
       s3_group <= s2_group;
       s3_lambda <= s2_lambda;
@@ -498,7 +500,7 @@ module requant #(
       s4_valid <= s3_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s3_valid) begin
       s4_group <= s3_group;
       s4_lambda_skip <= s3_lambda[15:4];
@@ -511,6 +513,20 @@ module requant #(
       s4_level_hi <= s3_level_hi;
     end
   end
+
+  // clock gate
+  // the valid chain and the output flags stay on the free clock, because they
+  // must clear while the unit is idle
+  logic active;
+
+  assign active = s1_valid | s2_valid | s3_valid | s4_valid;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (active | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
 
   // stage 4: select with the real context, accumulate and decide
 
@@ -542,14 +558,14 @@ module requant #(
   end
 
   for (genvar k = 0; k < 16 - LANES; k++) begin : g_held
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (s4_valid && s4_group == 2'(k / LANES))
         held[k] <= level[k % LANES];
     end
     assign final_levels[16*k +: 16] = held[k];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s4_valid) begin
       context_q <= context_next;
       margin_q <= margin_next;
@@ -571,7 +587,7 @@ module requant #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s4_valid) begin
       rq_grp_idx <= s4_group;
       for (int i = 0; i < LANES; i++)
@@ -580,7 +596,7 @@ module requant #(
   end
 
   // a decision that meets a reset is dropped, so the held levels change only with rq_done
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst_n && s4_valid && last)
       rq_levels <= coded ? final_levels : 256'd0;
   end

@@ -12,7 +12,8 @@ module satd (
   output logic         satd_valid,
   output logic [15:0]  satd_value,
   output logic [17:0]  satd_cost,
-  output logic [15:0]  best_mode4
+  output logic [15:0]  best_mode4,
+  input  logic         scan_en
 );
 
   logic       gclk;
@@ -21,7 +22,7 @@ module satd (
   clock_gate u_gate (
     .clk     (clk),
     .en      (satd_en | (|stage_valid) | satd_valid | ~rst_n),
-    .test_en (1'b0),
+    .test_en (scan_en),
     .gclk    (gclk)
   );
 

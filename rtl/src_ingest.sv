@@ -33,7 +33,8 @@ module src_ingest (
 
   // status
   output logic         src_err,
-  output logic         src_busy
+  output logic         src_busy,
+  input  logic         scan_en
 );
 
   localparam logic [4:0] CFG_WORD = 5'd25;
@@ -50,6 +51,7 @@ module src_ingest (
   logic [5:0]  entry_qp [16];
 
   logic        engine_read [2];
+  logic        gclk;
 
   // link register
   logic         link_valid;
@@ -67,7 +69,7 @@ module src_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (src_ready && src_valid) begin
       link_first <= src_first;
       link_data  <= src_data;
@@ -346,7 +348,7 @@ module src_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (header_taken && keep_header) begin
       entry_qp[tail] <= hdr_qp;
     end
@@ -385,7 +387,7 @@ module src_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (fetch_ack) begin
       hold_cfg <= fetch_cfg;
     end
@@ -397,6 +399,20 @@ module src_ingest (
   logic       return_block;
   logic       return_buffer;
   logic [127:0] return_word;
+
+  // clock gate of the data registers
+  // the link beat is covered by src_valid rather than the accepted beat, to
+  // keep src_ready off the gate's enable
+  logic active;
+
+  assign active = src_valid | link_valid | fetch_ack | return_block | return_hdr | return_cfg;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (active | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -416,7 +432,7 @@ module src_ingest (
 
   assign return_word = ram_rdata[return_buffer];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (return_block) begin
       blk_rd_data <= return_word;
     end
@@ -451,7 +467,7 @@ module src_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (return_hdr) begin
       mb_modes    <= return_word[95:0];
       mb_cmode    <= return_word[101:96];

@@ -1,7 +1,8 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD ?= $(ROOT)/build/unit_requant
 CASES := $(ROOT)/tests/cases/unit_requant
-SOURCES := $(ROOT)/rtl/requant.sv $(ROOT)/rtl/dequant.sv $(ROOT)/tests/unit/requant_tb.sv
+CELLS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SOURCES := $(ROOT)/rtl/requant.sv $(ROOT)/rtl/dequant.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/tests/unit/requant_tb.sv $(CELLS)
 LANES := 4 8
 SEED ?= 1
 

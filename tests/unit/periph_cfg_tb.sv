@@ -47,7 +47,7 @@ module periph_cfg_tb;
     .hclk, .hresetn, .hrst_n, .hsel, .haddr, .htrans, .hwrite, .hsize, .hwdata,
     .hready (hreadyout), .hreadyout, .hresp, .hrdata,
     .luma_offset, .chroma_offset, .lambda_mode_tbl, .lambda_rq_tbl,
-    .hst_busy, .hst_src_err, .hst_iedge_err, .hst_mb_count
+    .hst_busy, .hst_src_err, .hst_iedge_err, .hst_mb_count, .scan_en (1'b0)
   );
 
   cfg_cdc u_cdc (
@@ -55,7 +55,7 @@ module periph_cfg_tb;
     .fetch_req, .fetch_qp, .fetch_ack, .fetch_cfg,
     .st_busy, .st_src_err, .st_iedge_err, .st_mb_count,
     .luma_offset, .chroma_offset, .lambda_mode_tbl, .lambda_rq_tbl,
-    .hst_busy, .hst_src_err, .hst_iedge_err, .hst_mb_count
+    .hst_busy, .hst_src_err, .hst_iedge_err, .hst_mb_count, .scan_en (1'b0)
   );
 
   int errors = 0;

@@ -30,7 +30,7 @@ module periph_ingest_tb;
 
   always #0.588 clk = ~clk;
 
-  src_ingest dut (.*);
+  src_ingest dut (.*, .scan_en (1'b0));
 
   int errors = 0;
 

@@ -26,7 +26,7 @@ module periph_lvl_tb;
 
   always #0.588 clk = ~clk;
 
-  lvl_out dut (.*);
+  lvl_out dut (.*, .scan_en (1'b0));
 
   int errors = 0;
   int ready_mode = 0;

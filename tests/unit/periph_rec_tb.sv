@@ -18,7 +18,7 @@ module periph_rec_tb;
 
   always #0.588 clk = ~clk;
 
-  rec_out dut (.*);
+  rec_out dut (.*, .scan_en (1'b0));
 
   int errors = 0;
   int sent_mb = 0;

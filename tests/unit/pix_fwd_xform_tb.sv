@@ -41,7 +41,8 @@ module pix_fwd_xform_tb;
     .fx_coef (fx_coef),
     .dc_en   (dc_en),
     .dc_in   (dc_in),
-    .dc_out  (dc_out)
+    .dc_out  (dc_out),
+    .scan_en (1'b0)
   );
 
   logic [WIDTH-1:0] vectors [DEPTH];

@@ -48,7 +48,8 @@ module pix_intra_pred_tb;
     .nb_corner   (nb_corner),
     .nb_above_ok (nb_above_ok),
     .nb_left_ok  (nb_left_ok),
-    .pred_out    (pred_out)
+    .pred_out    (pred_out),
+    .scan_en     (1'b0)
   );
 
   logic [WIDTH-1:0] vectors [DEPTH];

@@ -47,7 +47,8 @@ module pix_inv_xform_tb;
     .idc_en    (idc_en),
     .idc_lvl   (idc_lvl),
     .idc_qp    (idc_qp),
-    .idc_out   (idc_out)
+    .idc_out   (idc_out),
+    .scan_en   (1'b0)
   );
 
   logic [WIDTH-1:0] vectors [DEPTH];

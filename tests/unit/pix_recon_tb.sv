@@ -33,7 +33,8 @@ module pix_recon_tb;
     .rc_pred (rc_pred),
     .rc_res  (rc_res),
     .rc_add  (rc_add),
-    .rc_out  (rc_out)
+    .rc_out  (rc_out),
+    .scan_en (1'b0)
   );
 
   logic [WIDTH-1:0] vectors [DEPTH];

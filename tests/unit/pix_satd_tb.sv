@@ -53,7 +53,8 @@ module pix_satd_tb;
     .satd_valid  (satd_valid),
     .satd_value  (satd_value),
     .satd_cost   (satd_cost),
-    .best_mode4  (best_mode4)
+    .best_mode4  (best_mode4),
+    .scan_en     (1'b0)
   );
 
   logic [WIDTH-1:0] vectors [DEPTH];

@@ -38,7 +38,8 @@ module requant_tb #(
     .rq_grp_lvl   (rq_grp_lvl),
     .rq_done      (rq_done),
     .rq_coded     (rq_coded),
-    .rq_levels    (rq_levels)
+    .rq_levels    (rq_levels),
+    .scan_en      (1'b0)
   );
 
   // the dequantizer takes the groups as the 4x4 loop gives them
@@ -50,7 +51,8 @@ module requant_tb #(
     .dq_grp_idx (rq_grp_idx),
     .dq_lvl     (rq_grp_lvl),
     .dq_qp      (dq_qp),
-    .dq_coef    (dq_coef)
+    .dq_coef    (dq_coef),
+    .scan_en    (1'b0)
   );
 
   logic [RECORD_BITS-1:0] units [MAX_UNITS];

@@ -11,10 +11,10 @@ cd "$work"
 
 files_wrap="$rtl/reset_sync.sv $rtl/clock_gate.sv $rtl/sync_2ff.sv $rtl/sram_sp.sv $rtl/sram_tp.sv
   $sim/fakeram_256x128.v $sim/fakeram_256x64.v $sim/fakeram7_64x256.v $sim/fakeregfile_128x64.v"
-files_ingest="$rtl/src_ingest.sv $rtl/sram_sp.sv $sim/fakeram_256x128.v"
-files_cfg="$rtl/ahb_regs.sv $rtl/cfg_cdc.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv"
-files_lvl="$rtl/lvl_out.sv $rtl/sram_sp.sv $sim/fakeram7_64x256.v"
-files_rec="$rtl/rec_out.sv $rtl/sram_tp.sv $sim/fakeregfile_128x64.v"
+files_ingest="$rtl/src_ingest.sv $rtl/clock_gate.sv $rtl/sram_sp.sv $sim/fakeram_256x128.v"
+files_cfg="$rtl/ahb_regs.sv $rtl/cfg_cdc.sv $rtl/clock_gate.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv"
+files_lvl="$rtl/lvl_out.sv $rtl/clock_gate.sv $rtl/sram_sp.sv $sim/fakeram7_64x256.v"
+files_rec="$rtl/rec_out.sv $rtl/clock_gate.sv $rtl/sram_tp.sv $sim/fakeregfile_128x64.v"
 
 failed=0
 for bench in wrap ingest cfg lvl rec; do
