@@ -1,0 +1,61 @@
+# tools and their command lines, included by the Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIBERTY := $(PLATFORM_DIR)/lib/NLDM
+
+# synthesis: gatesyn at SS, LVT first, then RVT and SLVT
+SYNTH_CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_MACRO_LIBS := $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(LIBERTY)/$(m).lib)
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+synth_command = SYNTH_THREADS=$(NUM_CORES) \
+  SYNTH_CELL_LIBS='$(SYNTH_CELL_LIBS)' \
+  SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_TOP=imr \
+  SYNTH_SOURCES='$(1)' \
+  SYNTH_SDC=$(2) \
+  SYNTH_STAGES=$(3)/stages \
+  SYNTH_STAT=$(3)/cells.rpt \
+  SYNTH_NETLIST=$(3)/imr.v \
+  $(GATESYN) --run-record $(3)/record.json tools/synth.tcl > $(3)/synth.log 2>&1
+
+# layout: the stock flow scripts, run by laypnr; synthesis stays outside them
+ORFS_WORK = $(abspath $(BUILD))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/imr/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  BUILD=$(abspath $(BUILD)) \
+  WORK_HOME=$(ORFS_WORK) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(NUM_CORES) \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc \
+  $(1)
+
+# placed checks, in laypnr on its own database, once for each mode
+CHECK_LIBS := $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+place_check = for mode in func shift; do \
+    CHECK_LIBS='$(CHECK_LIBS)' CHECK_DB=$(ORFS_RESULTS)/3_place.odb CHECK_SDC=constraints/$$mode.sdc \
+    $(LAYPNR) -exit -no_splash flow/check_place.tcl > $(1)/checks_$$mode.log 2>&1 || exit 1; \
+  done
+
+# pictures, in openroad from DEF
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+  PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)' \
+  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(2).log 2>&1
+
+# early sign-off on the placed layout
+early_command = $(SIGNOFF) run signoff/imr.toml --early $(1) --out $(2)
