@@ -1,0 +1,68 @@
+# times in ps, loads in fF
+
+# core clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# fabric clock
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have a typical view only, so their own delays carry 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# shift holds the chains in shift and the reset synchronizers bypassed.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports rec_*]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# core ports
+# every port has 30% of its clock's period in this mode.
+set core_inputs [get_ports {src_valid src_first src_data[*] iedge_valid iedge_first iedge_seq[*] iedge_data[*] lvl_ready rec_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_outputs [get_ports {src_ready iedge_ready lvl_valid lvl_first lvl_last lvl_data[*] rec_valid rec_last rec_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# fabric ports
+set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[16] scan_in[17]}]
+set fabric_outputs [get_ports {hreadyout hresp hrdata[*] scan_out[16] scan_out[17]}]
+set_input_delay {*}$fabric -max 3000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 3000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# resets
+# both resets are asynchronous at the pin, so they have no budget. The bound of one
+# period keeps the paths from the pins to the flops short.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn]
+# an asynchronous assertion has no hold requirement against either clock.
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# clock domain crossings
+# no chain crosses between clk and hclk, and functional crossings pass a synchronizer,
+# so these paths need only a bound of one period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# the synchronizers settle a crossing whatever its hold time.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
