@@ -217,12 +217,23 @@ module cfg_cdc (
     end
   end
 
+  // busy is an OR of several units, so it is registered before it crosses
+  logic [2:0] status_core;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_core <= '0;
+    end else begin
+      status_core <= {st_iedge_err, st_src_err, st_busy};
+    end
+  end
+
   sync_2ff #(
     .WIDTH (3)
   ) u_status_sync (
     .clk   (hclk),
     .rst_n (hrst_n),
-    .d     ({st_iedge_err, st_src_err, st_busy}),
+    .d     (status_core),
     .q     ({hst_iedge_err, hst_src_err, hst_busy})
   );
 
