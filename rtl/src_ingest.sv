@@ -174,7 +174,6 @@ module src_ingest (
   logic        fetch_start;
   logic        fetch_skip;
 
-  assign fetch_start = !fetch_busy && !hold_valid && entry_need[fetch_ptr];
   assign fetch_skip  = (fetch_behind != 5'd0) && !entry_need[fetch_ptr];
 
   // header load for the oldest macroblock
@@ -260,6 +259,11 @@ module src_ingest (
   assign hold_write     = answer_write[hold_entry[0]];
   assign load_hdr_issue = load_hdr && load_read[head_buffer];
   assign load_cfg_issue = load_cfg && !load_hdr && load_read[head_buffer];
+
+  // a header that replaces the open entry in this cycle holds the fetch back
+  // one cycle, so that the fetch takes the new header's QP
+  assign fetch_start = !fetch_busy && !hold_valid && entry_need[fetch_ptr]
+                       && !(header_taken && keep_header && fetch_ptr == tail);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
