@@ -8,6 +8,10 @@ module imr_tb;
   localparam int REC_MAX = 16384;
   localparam int CMD_MAX = 2048;
 
+  // the specification's macroblock and block loop budgets
+  localparam int MB_CYCLES_MAX = 420;
+  localparam int LOOP_CYCLES_MAX = 24;
+
   // command codes
   localparam int OP_END = 0;
   localparam int OP_WAIT_CLK = 1;
@@ -27,6 +31,10 @@ module imr_tb;
   localparam int OP_FIGURES = 15;
   localparam int OP_WAIT_SOURCE = 16;
   localparam int OP_WAIT_EDGES = 17;
+  localparam int OP_TEST_MODE = 18;
+  localparam int OP_FOREIGN_WAITS = 19;
+  localparam int OP_FABRIC_ASSERT = 20;
+  localparam int OP_FABRIC_RELEASE = 21;
 
   // links
   localparam int LINK_SRC = 0;
@@ -71,7 +79,11 @@ module imr_tb;
   logic         hresp;
   logic [31:0]  hrdata;
 
-  assign hready = hreadyout;
+  // another slave's data phase drives hready while foreign is set
+  bit foreign = 1'b0;
+  bit foreign_ready = 1'b1;
+
+  assign hready = foreign ? foreign_ready : hreadyout;
 
   imr dut (
     .clk(clk),
@@ -115,7 +127,6 @@ module imr_tb;
   // progress
   int src_index = 0;
   int src_gap = 0;
-  int src_taken = 0;
   int src_jumped = 0;
   int iedge_index = 0;
   int iedge_gap = 0;
@@ -132,6 +143,7 @@ module imr_tb;
   logic [31:0]  meta_mem [8];
 
   string test_name;
+  string revision = "";
   int src_count;
   int iedge_count;
   int lvl_count;
@@ -145,15 +157,17 @@ module imr_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("period_ns=%f", period_ns));
+    // the ECO revision is checked against its own expected outputs
+    if ($test$plusargs("eco")) revision = "_eco";
     $readmemh($sformatf("tests/cases/%s/meta.hex", test_name), meta_mem);
     $readmemh($sformatf("tests/cases/%s/src.hex", test_name), src_mem);
     $readmemh($sformatf("tests/cases/%s/iedge.hex", test_name), iedge_mem);
-    $readmemh($sformatf("tests/cases/%s/lvl.hex", test_name), lvl_mem);
-    $readmemh($sformatf("tests/cases/%s/rec.hex", test_name), rec_mem);
+    $readmemh($sformatf("tests/cases/%s/lvl%s.hex", test_name, revision), lvl_mem);
+    $readmemh($sformatf("tests/cases/%s/rec%s.hex", test_name, revision), rec_mem);
     $readmemh($sformatf("tests/cases/%s/cmd.hex", test_name), cmd_mem);
     src_count = int'(meta_mem[0]);
     iedge_count = int'(meta_mem[1]);
-    lvl_count = int'(meta_mem[2]);
+    lvl_count = revision == "" ? int'(meta_mem[2]) : int'(meta_mem[7]);
     rec_count = int'(meta_mem[3]);
     cmd_count = int'(meta_mem[4]);
     watchdog_cycles = longint'(meta_mem[5]);
@@ -164,8 +178,8 @@ module imr_tb;
     if (cmd_count == 0 || src_count > SRC_MAX || iedge_count > IEDGE_MAX || lvl_count > LVL_MAX ||
         rec_count > REC_MAX || cmd_count > CMD_MAX)
       fail($sformatf("cannot use the case files of run %s", test_name));
-    $display("run %s: %0d source beats, %0d edge beats, %0d level beats, %0d reconstruction beats, %0d commands",
-             test_name, src_count, iedge_count, lvl_count, rec_count, cmd_count);
+    $display("run %s%s: %0d source beats, %0d edge beats, %0d level beats, %0d reconstruction beats, %0d commands",
+             test_name, revision, src_count, iedge_count, lvl_count, rec_count, cmd_count);
   end
 
   // clocks
@@ -272,7 +286,6 @@ module imr_tb;
       if (src_valid && src_ready) begin
         if (!rst_n)
           fail("source beat taken while rst_n is low");
-        src_taken <= src_taken + 1;
         index++;
         present = 1'b0;
         gap = index < src_count ? int'(src_mem[index][175:160]) : 0;
@@ -421,6 +434,7 @@ module imr_tb;
 
   // AHB-Lite master
   bit ahb_after_reset = 1'b0;
+  int foreign_waits = 0;
 
   task automatic ahb_transfer(input logic [11:0] address, input bit write, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata, output bit error,
@@ -429,18 +443,42 @@ module imr_tb;
     bit error_first;
     // inputs change a little after the edge, so that the slave never samples them mid-update
     #0.1;
+    if (foreign_waits > 0) begin
+      // a transfer to another slave, whose data phase overlaps this address phase
+      hsel = 1'b0;
+      htrans = 2'b10;
+      haddr = ~address;
+      hwrite = !write;
+      hsize = 3'd2;
+      count = 0;
+      do begin
+        @(posedge hclk);
+        count++;
+        if (count > 1000) fail("AHB address phase never accepted");
+      end while (!hreadyout);
+      #0.1;
+      foreign = 1'b1;
+      foreign_ready = 1'b0;
+      hwdata = ~wdata;
+    end
     hsel = 1'b1;
     htrans = 2'b10;
     haddr = address;
     hwrite = write;
     hsize = size;
+    if (foreign_waits > 0) begin
+      repeat (foreign_waits) @(posedge hclk);
+      #0.1;
+      foreign_ready = 1'b1;
+    end
     count = 0;
     do begin
       @(posedge hclk);
       count++;
       if (count > 1000) fail("AHB address phase never accepted");
-    end while (!hreadyout);
+    end while (!hready);
     #0.1;
+    foreign = 1'b0;
     hsel = 1'b0;
     htrans = 2'b00;
     hwdata = write ? wdata : 32'h0;
@@ -512,15 +550,24 @@ module imr_tb;
 
   // fabric reset, then a write and its read-back from the first cycle after release
   task automatic fabric_reset(input int cycles, input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] value;
-    bit error;
-    int waits;
+    fabric_assert();
+    repeat (cycles - 1) @(posedge hclk);
+    fabric_release(address, data);
+  endtask
+
+  task automatic fabric_assert();
     @(posedge hclk);
     #(hclk_period_ns * 0.27);
     hresetn = 1'b0;
     #(hclk_period_ns * 0.1);
     if (!hreadyout) fail("hreadyout is low after hresetn fell");
-    repeat (cycles) @(posedge hclk);
+  endtask
+
+  task automatic fabric_release(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit error;
+    int waits;
+    @(posedge hclk);
     #(hclk_period_ns * 0.61);
     hresetn = 1'b1;
     ahb_after_reset = 1'b1;
@@ -575,6 +622,8 @@ module imr_tb;
             $display("FIGURE mb_cycles %0d", mb_cycles);
             $display("FIGURE loop_cycles %0d", loop_cycles);
             if (mb_intervals == 0) fail("no macroblock interval was measured");
+            if (mb_cycles > MB_CYCLES_MAX) fail($sformatf("a macroblock took %0d cycles", mb_cycles));
+            if (loop_cycles > LOOP_CYCLES_MAX) fail($sformatf("a block loop took %0d cycles", loop_cycles));
           end
           if (!finished) begin
             $display("%0d levels beats, %0d macroblocks of levels and %0d of reconstruction in %0d cycles",
@@ -606,7 +655,7 @@ module imr_tb;
           while (!finished && !(src_index < src_count && src_barrier(src_index) == int'(a) && !src_valid))
             @(posedge clk);
         OP_WAIT_OUTPUT:
-          while (!finished && (lvl_index < int'(a) || rec_index < int'(b))) @(posedge clk);
+          while (!finished && (lvl_index < int'(revision == "" ? a : c) || rec_index < int'(b))) @(posedge clk);
         OP_STALL: stall_level[a[1:0]] = int'(b);
         OP_HOLD: hold[a[1:0]] = b[0];
         OP_CORE_RESET: core_reset(int'(a), b[3:0]);
@@ -619,8 +668,12 @@ module imr_tb;
           end while (!finished && value[0]);
         end
         OP_FIGURES: figures = 1'b1;
-        OP_WAIT_SOURCE: while (!finished && src_taken < int'(a)) @(posedge clk);
+        OP_WAIT_SOURCE: while (!finished && src_index < int'(a)) @(posedge clk);
         OP_WAIT_EDGES: while (!finished && iedge_taken < int'(a)) @(posedge clk);
+        OP_TEST_MODE: test_mode = a[0];
+        OP_FOREIGN_WAITS: foreign_waits = int'(a);
+        OP_FABRIC_ASSERT: fabric_assert();
+        OP_FABRIC_RELEASE: fabric_release(a[11:0], b);
         default: fail($sformatf("unknown command %0d", op));
       endcase
     end

@@ -30,6 +30,10 @@ WAIT_IDLE = 14
 FIGURES = 15
 WAIT_SOURCE = 16
 WAIT_EDGES = 17
+TEST_MODE = 18
+FOREIGN_WAITS = 19
+FABRIC_ASSERT = 20
+FABRIC_RELEASE = 21
 
 SRC, IEDGE, LVL, REC = 0, 1, 2, 3
 
@@ -47,6 +51,11 @@ def lambda_rq_address(qp):
     return 0x200 + 4 * qp
 
 
+def mapped(address):
+    word = (address >> 2) & 0x3FF
+    return word < 4 or 0x40 <= word < 0x40 + 52 or 0x80 <= word < 0x80 + 52
+
+
 # forward transform rows, for residuals that hit one coefficient
 CORE = [(1, 1, 1, 1), (2, 1, -1, -2), (1, -1, -1, 1), (1, -2, 2, -1)]
 
@@ -54,15 +63,18 @@ CORE = [(1, 1, 1, 1), (2, 1, -1, -2), (1, -1, -1, 1), (1, -2, 2, -1)]
 class Case:
     """One run of the bench: source and edge traffic, commands and expected outputs."""
 
-    def __init__(self, name, seed, eco=False):
+    def __init__(self, name, seed):
         self.name = name
         self.seed = seed
         self.rng = random.Random(seed)
-        self.model = model.Imr(eco=eco)
+        self.model = model.Imr()
+        self.eco_model = model.Imr(eco=True)
         self.src = []
         self.iedge = []
         self.lvl = []
         self.rec = []
+        self.lvl_eco = []
+        self.rec_eco = []
         self.commands = []
         self.era = 0
         self.seq = 0
@@ -89,11 +101,15 @@ class Case:
             self.iedge.append((gaps[i], seq & 15, first, beat))
         self.cycles += sum(gaps) + 8
 
-    def expect(self, levels, reconstruction):
+    def expect(self, levels, reconstruction, eco_levels, eco_reconstruction):
         for first, last, data in levels:
             self.lvl.append((self.era, first, last, data))
         for last, data in reconstruction:
             self.rec.append((self.era, last, data))
+        for first, last, data in eco_levels:
+            self.lvl_eco.append((self.era, first, last, data))
+        for last, data in eco_reconstruction:
+            self.rec_eco.append((self.era, last, data))
 
     def intra(self, width, qp, blocks, modes=None, cmode=None, pic_start=False, gap=0, count=24):
         """An intra macroblock; count below 24 sends a partial one, which the model never sees."""
@@ -109,7 +125,7 @@ class Case:
         if count < 24:
             return None
         levels, reconstruction = self.model.macroblock(header, beats)
-        self.expect(levels, reconstruction)
+        self.expect(levels, reconstruction, *self.eco_model.macroblock(header, beats))
         self.cycles += 700
         self.intra_count += 1
         self.results.append(self.model.last)
@@ -127,6 +143,7 @@ class Case:
             self.edges(extra, extra_seq, edge_gap, firsts)
         self.edges(beats, seq, edge_gap, gaps=gaps)
         self.model.macroblock(header, beats)
+        self.eco_model.macroblock(header, beats)
         self.cycles += 100
         self.inter_count += 1
         return beats
@@ -161,13 +178,18 @@ class Case:
         self.command(WAIT_CLK, cycles)
         self.cycles += cycles
 
-    def wait_output(self):
-        """Waits until every output expected so far is taken."""
-        self.command(WAIT_OUTPUT, len(self.lvl), len(self.rec))
+    def mark(self):
+        """Output counts so far, for wait_output()."""
+        return len(self.lvl), len(self.rec), len(self.lvl_eco)
+
+    def wait_output(self, mark=None):
+        """Waits until every output expected so far, or up to mark, is taken."""
+        self.command(WAIT_OUTPUT, *(mark or self.mark()))
 
     def write(self, address, data, size=2):
         self.command(AHB_WRITE, address, data, size)
         self.model.write_register(address, data)
+        self.eco_model.write_register(address, data)
 
     def read(self, address, expected=None, mask=0xFFFFFFFF):
         if expected is None:
@@ -181,14 +203,27 @@ class Case:
         """Core reset; the source restarts at the next beat written."""
         self.command(CORE_RESET, cycles, expect_valid)
         self.model.core_reset()
+        self.eco_model.core_reset()
         self.era += 1
         self.next_resume = True
         self.release(self.stop())
 
     def fabric_reset(self, cycles, address, data):
         self.command(FABRIC_RESET, cycles, address, data)
+        for each in (self.model, self.eco_model):
+            each.fabric_reset()
+            each.write_register(address, data)
+
+    def fabric_assert(self):
+        """Fabric reset held until fabric_release(); traffic goes on meanwhile."""
+        self.command(FABRIC_ASSERT)
         self.model.fabric_reset()
+        self.eco_model.fabric_reset()
+
+    def fabric_release(self, address, data):
+        self.command(FABRIC_RELEASE, address, data)
         self.model.write_register(address, data)
+        self.eco_model.write_register(address, data)
 
     # files
 
@@ -208,15 +243,22 @@ class Case:
                          for gap, barrier, resume, first, data in self.src], 44)
         dump("iedge.hex", [(gap << 144) | (seq << 132) | (first << 128) | data
                            for gap, seq, first, data in self.iedge], 40)
-        dump("lvl.hex", [(era << 72) | (last << 65) | (first << 64) | data
-                         for era, first, last, data in self.lvl], 20)
-        dump("rec.hex", [(era << 136) | (last << 128) | data for era, last, data in self.rec], 36)
+        for suffix, levels, reconstruction in (("", self.lvl, self.rec), ("_eco", self.lvl_eco, self.rec_eco)):
+            dump("lvl%s.hex" % suffix, [(era << 72) | (last << 65) | (first << 64) | data
+                                        for era, first, last, data in levels], 20)
+            dump("rec%s.hex" % suffix, [(era << 136) | (last << 128) | data for era, last, data in reconstruction], 36)
         dump("cmd.hex", [(c << 96) | (b << 64) | (a << 32) | op for op, a, b, c in self.commands], 32)
         watchdog = int(self.cycles * 1.5)
         dump("meta.hex", [len(self.src), len(self.iedge), len(self.lvl), len(self.rec),
-                          len(self.commands), watchdog, self.seed, 0], 8)
+                          len(self.commands), watchdog, self.seed, len(self.lvl_eco)], 8)
         return (self.name, self.intra_count, self.inter_count, len(self.src), len(self.iedge),
                 len(self.lvl), len(self.rec), len(self.commands), watchdog)
+
+    def eco_changes(self):
+        """Levels and reconstruction beats that the ECO revision changes."""
+        levels = len(self.lvl) - len(self.lvl_eco)
+        samples = sum(1 for base, eco in zip(self.rec, self.rec_eco) if base != eco)
+        return levels, samples
 
 
 # content
@@ -354,6 +396,31 @@ def ahb():
     for address in (lambda_mode_address(51), lambda_rq_address(0), lambda_rq_address(51), QP_OFFSET):
         case.read(address)
 
+    # one address bit away from each register and from the ends of the tables
+    bounds = (ID, QP_OFFSET, STATUS, MB_COUNT, lambda_mode_address(0), lambda_mode_address(51),
+              lambda_rq_address(0), lambda_rq_address(51))
+    near = sorted({base ^ (1 << bit) for base in bounds for bit in range(2, 12)} - set(bounds))
+    for address in near:
+        if not mapped(address):
+            case.command(AHB_READ_ERROR, address)
+            case.command(AHB_WRITE_ERROR, address, 0xFFFFFFFF)
+    for address in bounds:
+        if address != STATUS:
+            case.read(address)
+
+    # wait states of another slave ahead of each transfer
+    for waits in (1, 3):
+        case.command(FOREIGN_WAITS, waits)
+        case.write(QP_OFFSET, 0x1F00 | waits)
+        case.read(QP_OFFSET)
+        case.command(AHB_READ_ERROR, 0x400)
+        case.write(lambda_rq_address(7), 0x3000 + waits)
+        case.command(AHB_WRITE_ERROR, 0x404, 0)
+        case.read(lambda_rq_address(7))
+        case.read(ID)
+    case.command(FOREIGN_WAITS, 0)
+    case.write(QP_OFFSET, 0)
+
     # pictures between configuration changes
     settings = [
         ((3, -2), (20, 26, 33)),
@@ -386,6 +453,18 @@ def ahb():
                 case.read(QP_OFFSET)
                 case.read(MB_COUNT, 0, 0)
                 case.read(STATUS, 0, 0)
+
+    # QP clipped at both ends, the upper chroma QP table, and the largest rate lambda
+    for (luma, chroma), qps in (((-7, 0), (2, 5, 20)), ((0, 0), (41, 45, 47, 49)), ((5, -4), (50, 63, 47))):
+        barrier = case.quiet()
+        case.write(QP_OFFSET, (luma & 0x3F) | ((chroma & 0x1F) << 8))
+        for qp in qps:
+            qp_y, _ = model.quant_params(qp, luma, chroma)
+            case.write(lambda_rq_address(qp_y), 0xFFFF)
+        case.release(barrier)
+        width = len(qps)
+        for n in range(2 * width):
+            case.intra(width, qps[n % width], noisy(rng), pic_start=(n == 0))
 
     # status after the stream
     case.wait_output()
@@ -445,6 +524,30 @@ def framing():
     case.wait_output()
     case.command(WAIT_HCLK, 20)
     case.status(6)
+
+    # a partial macroblock, its fetch still running or just ended, then one of another QP; with no
+    # sample beat the two headers are taken in consecutive cycles
+    width = 4
+    qp = 30
+    for n, count in enumerate((0, 1, 2, 4, 8, 12, 16, 18, 19, 20, 21, 22, 23)):
+        barrier = case.quiet()
+        case.release(barrier)
+        qp = other_qp(rng, qp)
+        case.intra(width, qp, mixed(rng), count=count)
+        qp = other_qp(rng, qp)
+        case.intra(width, qp, mixed(rng), pic_start=(n == 0))
+
+    # partial macroblocks back to back while the engine is busy
+    for count in (3, 0, 17, 23, 6, 21):
+        qp = other_qp(rng, qp)
+        case.intra(width, qp, mixed(rng), count=count)
+        if count % 2:
+            case.inter(width)
+        qp = other_qp(rng, qp)
+        case.intra(width, qp, mixed(rng))
+    case.wait_output()
+    case.command(WAIT_HCLK, 20)
+    case.status(6)
     return case
 
 
@@ -460,8 +563,8 @@ def core_reset():
         else:
             case.intra(width, rng.randint(20, 34), mixed(rng), pic_start=(n == 0))
         if n == 2:
-            first_lvl, first_rec = len(case.lvl), len(case.rec)
-    case.command(WAIT_OUTPUT, first_lvl, first_rec)
+            first = case.mark()
+    case.wait_output(first)
     case.command(HOLD, LVL, 1)
     case.command(HOLD, REC, 1)
     case.wait(3000)
@@ -477,8 +580,8 @@ def core_reset():
         else:
             case.intra(width, rng.randint(20, 34), mixed(rng), pic_start=(n == 0))
         if n == 3:
-            first_lvl, first_rec = len(case.lvl), len(case.rec)
-    case.command(WAIT_OUTPUT, first_lvl, first_rec)
+            first = case.mark()
+    case.wait_output(first)
     case.command(HOLD, SRC, 1)
     case.wait(1500)
     case.core_reset(3, 0)
@@ -494,8 +597,8 @@ def core_reset():
         else:
             case.intra(width, rng.randint(20, 34), mixed(rng), pic_start=(n == 0))
         if n == 0:
-            first_lvl, first_rec = len(case.lvl), len(case.rec)
-    case.command(WAIT_OUTPUT, first_lvl, first_rec)
+            first = case.mark()
+    case.wait_output(first)
     case.command(WAIT_EDGES, middle)
     case.core_reset(2, 0)
 
@@ -504,6 +607,18 @@ def core_reset():
         if n == 2:
             case.inter(width)
         else:
+            case.intra(width, rng.randint(20, 34), mixed(rng), pic_start=(n == 0))
+
+    # reset at points of the configuration fetch of a header just taken
+    for delay, cycles in ((0, 2), (3, 9), (7, 2), (11, 3), (15, 2), (19, 4), (23, 2)):
+        barrier = case.quiet()
+        case.release(barrier)
+        header = len(case.src)
+        case.intra(width, 40, mixed(rng), pic_start=True, count=23)
+        case.command(WAIT_SOURCE, header + 1)
+        case.wait(delay)
+        case.core_reset(cycles)
+        for n in range(3):
             case.intra(width, rng.randint(20, 34), mixed(rng), pic_start=(n == 0))
     case.wait_output()
     case.command(WAIT_HCLK, 20)
@@ -543,6 +658,57 @@ def fabric_reset():
     for n in range(6):
         case.intra(width, 30, mixed(rng))
 
+    # headers, partial ones among them, taken while the fabric is in reset
+    barrier = case.quiet()
+    for qp in (33, 35):
+        case.write(lambda_mode_address(qp + 2), 5)
+        case.write(lambda_rq_address(qp + 2), 60000)
+    case.write(QP_OFFSET, 2)
+    case.fabric_assert()
+    case.release(barrier)
+    for n, (qp, count) in enumerate(((33, 24), (35, 7), (35, 24), (33, 20), (35, 24), (33, 24))):
+        case.intra(width, qp, mixed(rng), count=count, pic_start=(n == 0))
+        if n == 2:
+            case.inter(width)
+    case.command(WAIT_SOURCE, len(case.src))
+    case.wait(150)
+    case.fabric_release(lambda_mode_address(51), 0x0777)
+    case.wait_output()
+    case.read(QP_OFFSET)
+    case.read(lambda_rq_address(35))
+    case.command(WAIT_HCLK, 20)
+    case.status(2)
+
+    # a header into the slot of a dropped one whose fetch had ended, taken while the fabric is in reset
+    barrier = case.quiet()
+    case.release(barrier)
+    case.intra(width, 38, mixed(rng), count=22, pic_start=True)
+    barrier = case.stop()
+    case.command(WAIT_BARRIER, barrier)
+    case.wait(40)
+    case.fabric_assert()
+    case.release(barrier)
+    case.intra(width, 42, mixed(rng), pic_start=True)
+    case.command(WAIT_SOURCE, len(case.src))
+    case.wait(60)
+    case.fabric_release(lambda_mode_address(51), 0x0778)
+
+    # fetches after a fabric reset answered while inter headers keep arriving
+    barrier = case.quiet()
+    case.fabric_assert()
+    case.release(barrier)
+    for n in range(6):
+        case.intra(width, 30 + n, mixed(rng), pic_start=(n == 0))
+    barrier = case.stop()
+    for n in range(10):
+        case.inter(width, gap=rng.randint(1, 8))
+    case.command(WAIT_BARRIER, barrier)
+    case.fabric_release(lambda_mode_address(51), 0x0779)
+    case.release(barrier)
+    for n in range(2):
+        case.intra(width, 30, mixed(rng))
+    case.wait_output()
+
     # reset with the link quiet, then a picture on the reset tables
     barrier = case.quiet()
     case.write(lambda_rq_address(30), 700)
@@ -553,7 +719,22 @@ def fabric_reset():
         case.intra(width, 30, mixed(rng), pic_start=(n == 0))
     case.wait_output()
     case.command(WAIT_HCLK, 20)
-    case.status(0)
+    case.status(2)
+
+    # the reset synchronizers bypassed
+    case.command(TEST_MODE, 1)
+    case.wait_output()
+    case.command(WAIT_IDLE)
+    case.core_reset(3)
+    for n in range(3):
+        case.intra(2, 30, mixed(rng), pic_start=(n == 0))
+    barrier = case.quiet()
+    case.fabric_reset(4, QP_OFFSET, 0x0003)
+    case.release(barrier)
+    for n in range(2):
+        case.intra(2, 30, mixed(rng), pic_start=(n == 0))
+    case.wait_output()
+    case.command(TEST_MODE, 0)
     return case
 
 
@@ -611,6 +792,11 @@ def single_level():
             blocks[blk] = chosen
         levels, _ = case.intra(width, qp, blocks, modes=modes, cmode=1, pic_start=(n == 0))
         found += sum(1 for final in luma_levels(levels) if final is not None and model.eco_zero(final))
+    assert found >= 16, found
+
+    # a macroblock with nothing coded sends its header beats alone
+    levels, _ = case.intra(2, qp, flat(128), cmode=1, pic_start=True)
+    assert len(levels) == 2, levels
     case.note = "%d luma blocks with a single level of one at scan position 6 or later" % found
     return case
 
@@ -625,8 +811,8 @@ def backpressure():
         else:
             case.intra(width, rng.randint(20, 34), mixed(rng), pic_start=(n == 0))
         if n == 1:
-            first_lvl, first_rec = len(case.lvl), len(case.rec)
-    case.command(WAIT_OUTPUT, first_lvl, first_rec)
+            first = case.mark()
+    case.wait_output(first)
     case.command(HOLD, LVL, 1)
     case.wait(3000)
     case.command(HOLD, LVL, 0)
@@ -649,7 +835,30 @@ def backpressure():
     case.wait(2000)
     case.command(HOLD, LVL, 0)
     case.command(HOLD, REC, 0)
+
+    # levels link far slower than the engine
+    case.wait_output()
+    case.command(STALL, LVL, 235)
+    for n in range(10):
+        case.intra(width, rng.randint(20, 34), noisy(rng))
+    case.wait_output()
+    case.command(STALL, LVL, 0)
     return case
+
+
+def ramp(mb_x, mb_y, rng):
+    """Luma texture and chroma planes that continue across macroblocks, so that plane prediction wins."""
+    blocks = textured(rng)
+    for component, (base, slope_x, slope_y) in enumerate(((40, 3, 2), (220, -2, -3))):
+        for cblk in range(4):
+            samples = []
+            for y in range(4):
+                for x in range(4):
+                    px = 8 * mb_x + 4 * (cblk & 1) + x
+                    py = 8 * mb_y + 4 * (cblk >> 1) + y
+                    samples.append(min(255, max(0, base + slope_x * px + slope_y * py + rng.randint(-1, 1))))
+            blocks[16 + 4 * component + cblk] = samples
+    return blocks
 
 
 def chroma_dc():
@@ -666,7 +875,15 @@ def chroma_dc():
         assert result["qp_c"] == 28 and result["dc"] == [1, 1] and not any(result["ac"]), result
         assert all(sample == 132 for block in rebuilt for sample in block), rebuilt
         checked += 1
-    case.note = "%d macroblocks rebuilt with a chroma DC residual alone" % checked
+
+    # plane prediction inside a picture
+    width = 3
+    plane = 0
+    for n in range(3 * width):
+        case.intra(width, 26, ramp(n % width, n // width, rng), cmode=0, pic_start=(n == 0))
+        plane += case.model.last["cmode"] == 3
+    assert plane >= 3, plane
+    case.note = "%d macroblocks rebuilt with a chroma DC residual alone, %d predicted by plane" % (checked, plane)
     return case
 
 
@@ -711,6 +928,9 @@ def main():
               "%4d commands, watchdog %d cycles" % summary)
         if getattr(case, "note", None):
             print("              " + case.note)
+        levels, samples = case.eco_changes()
+        if levels or samples:
+            print("              ECO revision: %d fewer levels beats, %d reconstruction beats differ" % (levels, samples))
 
 
 if __name__ == "__main__":
