@@ -1,4 +1,4 @@
-include = "signoff/imr.limits.toml"
+include = ["signoff/imr.limits.toml", "signoff/imr.power.toml"]
 design = "design.json"
 
 [[macro]]
@@ -16,3 +16,95 @@ model = ["sim/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/imr.v"
+def = "$build/final/imr.def"
+gds = "$build/final/imr.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the registers are 16-bit words on word addresses, every access is taken as a whole word whatever its size, and htrans[1] alone tells a transfer from idle"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[17]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[25]", "hrdata[26]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "the upper half of the read data is zero in every register but the identification word, whose zero bits these are"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+to = ["u_core_reset.u_stage*", "u_fabric_reset.u_stage*"]
+modes = ["func"]
+reason = "each reset is released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "a reset asserts at once through the clear of its synchronizer's last stage and is released only on the clock; the flops behind it take it as a synchronous reset that holds for two or more edges, so a capture torn by the assertion is reset again on the next edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in scan the pins drive the synchronous resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.ack_fabric"]
+reason = "four-phase request and acknowledge of the configuration fetch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.count_gray"]
+reason = "the macroblock count crosses in Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_edge_store.iedge_err", "u_src_ingest.src_err", "u_lvl_out.used", "u_mb_ctrl.state", "u_rec_out.head_valid", "u_rec_out.in_flight", "u_rec_out.reserved", "u_src_ingest.count", "u_src_ingest.mb_avail", "u_src_ingest.open", "u_src_ingest.open_kept"]
+reason = "busy and the sticky errors cross as levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.fetch_cfg"]
+reason = "the answer holds still while the acknowledge is high, and the core takes it only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_src_ingest.fetch_qp"]
+reason = "the QP holds still while the request is high, and the fabric takes it only after its synchronized request"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+[[mutants.keep]]
+module = "mode_mapper"
+reason = "tool: in the mutant flow, a write to a variable part-select comes out of the Verilog reader as an indexed read that runs partly out of range, which the bench's simulator evaluates wrongly, so the copy without a mutant already fails the workload run; the unit bench of the mode mapper stands in"
+
+[[mutants.keep]]
+module = "edge_store"
+reason = "tool: as for mode_mapper, the copy without a mutant fails the workload run because of the variable part-select writes; the edge store is checked by every run of the top-level bench"
+
+[[mutants.keep]]
+module = "mb_ctrl"
+reason = "tool: as for mode_mapper, the copy without a mutant fails the workload run because of the variable part-select writes; the sequencer is checked by every run of the top-level bench and its slot-table assertions"
