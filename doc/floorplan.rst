@@ -25,7 +25,7 @@ layout. The cell area is therefore grown before it is divided:
 Item                                                   Area (um\ :sup:`2`)
 =====================================================  ================
 Standard cells at synthesis                            7,309
-Scan flops (0.0729 each, ``SDFHx1`` over ``DFFHQNx1``)    676
+Scan flops (0.0729 each, ``SDFHx1`` over ``DFFHQNx1``)  676
 Clock tree, buffering and repair (15% on the above)    1,198
 Macros                                                 9,292
 Total                                                  18,475
