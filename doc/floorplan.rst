@@ -21,16 +21,16 @@ cells beside 9,292 um\ :sup:`2` of macros. Utilization counts standard cells
 and macros over the core, and the target of 54% applies to the finished
 layout. The cell area is therefore grown before it is divided:
 
-=====================================================  ================
-Item                                                   Area (um\ :sup:`2`)
-=====================================================  ================
-Standard cells at synthesis                            7,309
-Scan flops (0.0729 each, ``SDFHx1`` over ``DFFHQNx1``)  676
-Clock tree, buffering and repair (15% on the above)    1,198
-Macros                                                 9,292
-Total                                                  18,475
-Core at 54%                                            34,212
-=====================================================  ================
+==========================================================  ====================
+Item                                                        Area (um\ :sup:`2`)
+==========================================================  ====================
+Standard cells at synthesis                                 7,309
+Scan flops (0.0729 each, ``SDFHx1`` over ``DFFHQNx1``)      676
+Clock tree, buffering and repair (15% on the above)         1,198
+Macros                                                      9,292
+Total                                                       18,475
+Core at 54%                                                 34,212
+==========================================================  ====================
 
 The 15% allows for the growth from a scan netlist to a routed layout, which
 is 8 to 24% on this kit and larger the further timing is missed.
