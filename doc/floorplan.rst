@@ -21,16 +21,16 @@ cells beside 9,292 um\ :sup:`2` of macros. Utilization counts standard cells
 and macros over the core, and the target of 54% applies to the finished
 layout. The cell area is therefore grown before it is divided:
 
-==========================================================  ====================
-Item                                                        Area (um\ :sup:`2`)
-==========================================================  ====================
-Standard cells at synthesis                                 7,309
-Scan flops (0.0729 each, ``SDFHx1`` over ``DFFHQNx1``)      676
-Clock tree, buffering and repair (15% on the above)         1,198
-Macros                                                      9,292
-Total                                                       18,475
-Core at 54%                                                 34,212
-==========================================================  ====================
+======================================================  ===================
+Item                                                    Area (um\ :sup:`2`)
+======================================================  ===================
+Standard cells at synthesis                             7,309
+Scan flops (0.0729 each, ``SDFHx1`` over ``DFFHQNx1``)  676
+Clock tree, buffering and repair (15% on the above)     1,198
+Macros                                                  9,292
+Total                                                   18,475
+Core at 54%                                             34,212
+======================================================  ===================
 
 The 15% allows for the growth from a scan netlist to a routed layout, which
 is 8 to 24% on this kit and larger the further timing is missed.
@@ -41,13 +41,13 @@ room for the pins and their vias. Its height is rounded up to a whole number
 of rail pairs (0.54 um) and its width is 1.5 times the height, on a 0.432 um
 grid that is common to the placement sites and the M5 tracks.
 
-=========  ==================================================
+=========  ======================================================
 Item       Value
-=========  ==================================================
+=========  ======================================================
 Die        233.28 x 155.52 um
 Core       (3.456, 2.16) to (229.824, 153.36), 226.368 x 151.2 um
 Core area  34,227 um\ :sup:`2`
-=========  ==================================================
+=========  ======================================================
 
 At the first synthesis the utilization is 48.5%. After placement, with the
 scan flops, port buffers and repair, it is 53%.
@@ -60,20 +60,20 @@ therefore never turned by 90 degrees, and it is mirrored (``MY``) where its
 pins must face east. Each pin edge faces logic or a routing channel. Positions
 are the lower-left corners in die coordinates.
 
-====================================================  ====================  ================  ======
-Instance                                              Master                Position (um)     Orient
-====================================================  ====================  ================  ======
-``u_src_ingest.g_buffer[0].u_buffer``                 fakeram_256x128       (3.456, 36.72)    MY
-``u_src_ingest.g_buffer[1].u_buffer``                 fakeram_256x128       (40.176, 36.72)   R0
-``u_edge_store.g_line[0].u_line``                     fakeram_256x64        (85.536, 110.16)  MY
-``u_edge_store.g_line[1].u_line``                     fakeram_256x64        (114.48, 110.16)  R0
-``u_edge_store.g_line[2].u_line``                     fakeram_256x64        (135.216, 110.16) MY
-``u_edge_store.g_line[3].u_line``                     fakeram_256x64        (164.16, 110.16)  R0
-``u_lvl_out.g_buffer[0].u_buffer``                    fakeram7_64x256       (196.56, 2.16)    R0
-``u_lvl_out.g_buffer[1].u_buffer``                    fakeram7_64x256       (196.56, 49.68)   R0
-``u_rec_out.g_fifo[0].u_fifo``                        fakeregfile_128x64    (200.448, 118.8)  MY
-``u_rec_out.g_fifo[1].u_fifo``                        fakeregfile_128x64    (221.184, 118.8)  R0
-====================================================  ====================  ================  ======
+=====================================  ==================  =================  ======
+Instance                               Master              Position (um)      Orient
+=====================================  ==================  =================  ======
+``u_src_ingest.g_buffer[0].u_buffer``  fakeram_256x128     (3.456, 36.72)     MY
+``u_src_ingest.g_buffer[1].u_buffer``  fakeram_256x128     (40.176, 36.72)    R0
+``u_edge_store.g_line[0].u_line``      fakeram_256x64      (85.536, 110.16)   MY
+``u_edge_store.g_line[1].u_line``      fakeram_256x64      (114.48, 110.16)   R0
+``u_edge_store.g_line[2].u_line``      fakeram_256x64      (135.216, 110.16)  MY
+``u_edge_store.g_line[3].u_line``      fakeram_256x64      (164.16, 110.16)   R0
+``u_lvl_out.g_buffer[0].u_buffer``     fakeram7_64x256     (196.56, 2.16)     R0
+``u_lvl_out.g_buffer[1].u_buffer``     fakeram7_64x256     (196.56, 49.68)    R0
+``u_rec_out.g_fifo[0].u_fifo``         fakeregfile_128x64  (200.448, 118.8)   MY
+``u_rec_out.g_fifo[1].u_fifo``         fakeregfile_128x64  (221.184, 118.8)   R0
+=====================================  ==================  =================  ======
 
 The source buffers are centred on the west edge, the western one flush with
 the core, their pins facing each other across a 20 um channel that holds the
@@ -92,16 +92,16 @@ the ASAP7 tap rules leave row pieces narrower than 14 um without taps, so such
 pieces are removed after tap insertion. The channels are sized with that in
 mind:
 
-=======================================  =======  ====================================
-Channel                                  Width    Use
-=======================================  =======  ====================================
-Between the source buffers               20 um    16 um of rows for the ingest logic
-Within a line SRAM pair                  12.2 um  routing only, rows removed
-Between the two line SRAM pairs          4 um     halos only
-Within the FIFO pair                     12.4 um  routing only, rows removed
-Line SRAMs to FIFOs                      19.6 um  reconstruction output logic
-Levels buffers to FIFOs (vertical)       22.3 um  full rows to the east edge
-=======================================  =======  ====================================
+==================================  =======  ==================================
+Channel                             Width    Use
+==================================  =======  ==================================
+Between the source buffers          20 um    16 um of rows for the ingest logic
+Within a line SRAM pair             12.2 um  routing only, rows removed
+Between the two line SRAM pairs     4 um     halos only
+Within the FIFO pair                12.4 um  routing only, rows removed
+Line SRAMs to FIFOs                 19.6 um  reconstruction output logic
+Levels buffers to FIFOs (vertical)  22.3 um  full rows to the east edge
+==================================  =======  ==================================
 
 The macros flush with a core edge leave gaps under 2 um there, which the halos
 cover, so no narrow row remains between a macro and the edge.
@@ -125,19 +125,19 @@ Pins on the west and east edges are on M4, those on the north and south edges
 on M5. Each group is spread evenly over its span on the layer's tracks, in the
 order given, bus bits by index.
 
-=================================  =====  =========================================
-Ports                              Edge   Span (um)
-=================================  =====  =========================================
-``src_*``                          west   36.72 to 120.72, beside the source buffers
-AHB-Lite, ``hclk``, ``hresetn``    north  3.456 to 56.896, above the registers
-``iedge_*``                        north  85.536 to 180.88, above the line SRAMs
-``lvl_*``                          east   2.16 to 96.48, beside the levels buffers
-``rec_*``                          east   96.48 to 153.36, beside the FIFOs
-``clk``                            south  126.732
+=====================================  =====  ==========================================
+Ports                                  Edge   Span (um)
+=====================================  =====  ==========================================
+``src_*``                              west   36.72 to 120.72, beside the source buffers
+AHB-Lite, ``hclk``, ``hresetn``        north  3.456 to 56.896, above the registers
+``iedge_*``                            north  85.536 to 180.88, above the line SRAMs
+``lvl_*``                              east   2.16 to 96.48, beside the levels buffers
+``rec_*``                              east   96.48 to 153.36, beside the FIFOs
+``clk``                                south  126.732
 ``rst_n``, ``scan_en``, ``test_mode``  south  118.7 to 124.7
-``scan_in``                        south  56.896 to 116.732
-``scan_out``                       south  128.732 to 196.56
-=================================  =====  =========================================
+``scan_in``                            south  56.896 to 116.732
+``scan_out``                           south  128.732 to 196.56
+=====================================  =====  ==========================================
 
 The clock pin is placed midway between the east edge of the source buffers and
 the west edge of the levels buffers, under the centre of the datapath. Pins
@@ -150,16 +150,16 @@ Power grid
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9
 straps.
 
-=====  ==========  ========  =========  ===========================================
-Layer  Width (um)  Pitch     Offset     Use
-=====  ==========  ========  =========  ===========================================
-M1     0.018       0.54      rows       followpins
-M2     0.018       0.54      rows       followpins
-M5     0.12        5.4       0.3        straps as the platform's
-M6     0.288       5.4       0.513      straps as the platform's
-M8     0.96        10.8      3.069      horizontal mesh, between the M6 pairs
-M9     1.6         10.8      2.7        vertical mesh, the block's supply pins
-=====  ==========  ========  =========  ===========================================
+=====  ==========  =====  ======  ======================================
+Layer  Width (um)  Pitch  Offset  Use
+=====  ==========  =====  ======  ======================================
+M1     0.018       0.54   rows    followpins
+M2     0.018       0.54   rows    followpins
+M5     0.12        5.4    0.3     straps as the platform's
+M6     0.288       5.4    0.513   straps as the platform's
+M8     0.96        10.8   3.069   horizontal mesh, between the M6 pairs
+M9     1.6         10.8   2.7     vertical mesh, the block's supply pins
+=====  ==========  =====  ======  ======================================
 
 Offsets count from the core's lower-left corner, and each pitch holds one
 strap of each net. The M9 straps join the M6 straps through via stacks on M7
