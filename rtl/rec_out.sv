@@ -151,17 +151,31 @@ module rec_out (
   always_ff @(posedge gclk) begin
     if (taken && spare_valid) begin
       rec_data <= spare_data;
-      rec_last <= spare_last;
     end else if (in_flight && (taken || !head_valid)) begin
       rec_data <= ram_rdata;
-      rec_last <= in_flight_last;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (in_flight && head_valid && !taken) begin
       spare_data <= ram_rdata;
-      spare_last <= in_flight_last;
+    end
+  end
+
+  // the framing flags are control outputs, so they leave reset known
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      rec_last   <= 1'b0;
+      spare_last <= 1'b0;
+    end else begin
+      if (taken && spare_valid) begin
+        rec_last <= spare_last;
+      end else if (in_flight && (taken || !head_valid)) begin
+        rec_last <= in_flight_last;
+      end
+      if (in_flight && head_valid && !taken) begin
+        spare_last <= in_flight_last;
+      end
     end
   end
 
