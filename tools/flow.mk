@@ -4,6 +4,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+EQCHECK ?= eqcheck
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
@@ -59,3 +60,20 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
 
 # early sign-off on the placed layout
 early_command = $(SIGNOFF) run signoff/imr.toml --early $(1) --out $(2)
+
+# netlist of a layout database, written by laypnr
+netlist_command = NETLIST_DB=$(1) NETLIST_FILE=$(2) \
+  $(LAYPNR) -exit -no_splash scripts/write_netlist.tcl > $(2).log 2>&1
+
+# equivalence with the RTL in eqcheck, against a reference that gatesyn writes.
+# Both clocks are listed, so the pulse rule is off. scan_en is held low, and the
+# scan outputs, which the RTL ties, come off both sides.
+EQUIV_BUDGET_S ?= 900
+equiv_command = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+  EQUIV_LIBS='$(CHECK_LIBS)' \
+  EQUIV_CLOCKS='clk hclk' \
+  EQUIV_HELD=scan_en \
+  EQUIV_REMOVED=scan_out \
+  EQUIV_THREADS=$(NUM_CORES) \
+  EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+  tools/equiv.sh imr $(1) $(2) $(3) $(4)
