@@ -10,7 +10,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place cts route final signoff early clean FORCE
+.PHONY: all synth floorplan place equiv early test units function layout-check ci clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -70,16 +70,64 @@ $(BUILD)/place/checks.done: $(BUILD)/place/imr.def
 
 place: $(BUILD)/place/checks.done
 
+# netlist of the placed database, after the scan swap and stitch
+PLACED_NETLIST := $(BUILD)/place/imr.v
+
+$(BUILD)/place/imr.v: $(BUILD)/place/imr.def scripts/write_netlist.tcl
+	$(call netlist_command,$(ORFS_RESULTS)/3_place.odb,$@)
+
+# equivalence of the placed netlist with the RTL
+equiv: $(PLACED_NETLIST) $(BUILD)/synth/imr.v
+	$(call equiv_command,$(PLACED_NETLIST),$(BUILD)/synth/stages,$(BUILD)/equiv,$(RTL_FILES))
+
 # early sign-off of the placed layout's constraints and taps
 early: $(BUILD)/place/checks.done
 	$(call early_command,$(BUILD)/place/imr.def,$(BUILD)/signoff/early)
 
-# later stages
-cts route final signoff:
-	@echo "make $@: this stage is not in the flow yet"
-	@exit 1
+# placed layout against the floorplan and scan targets
+CHAIN_REPORT := $(ORFS_WORK)/reports/asap7/imr/base/scan_chains.tsv
+
+layout-check: $(BUILD)/place/checks.done
+	$(PYTHON) scripts/check_layout.py $(BUILD)/place/imr.def --config flow/config.mk --chains $(CHAIN_REPORT)
+
+# tests of the model and the project's scripts
+test:
+	$(PYTHON) -m pytest -q tests
+
+# unit benches
+units:
+	BUILD_DIR=$(BUILD)/unit_pix tests/unit/run_pix.sh
+	PERIPH_WORK=$(abspath $(BUILD))/periph tests/unit/run_periph.sh
+	BUILD_DIR=$(BUILD)/unit_ctrl tests/unit/run_ctrl.sh
+	$(MAKE) -C tests/unit all BUILD=$(abspath $(BUILD))/unit_requant
+
+# sign-off of the function: locked targets, design, testbench and mutants
+function:
+	$(SIGNOFF) run signoff/imr.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
+
+# continuous integration: each step in turn, stopping at the first failure
+CI_STEPS := test units function place equiv early layout-check
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	    echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	  else \
+	    echo "ci: $$step failed in $$(($$(date +%s) - start)) s"; \
+	    echo "ci: $$passed passed, 1 failed"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/orfs
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/orfs $(BUILD)/equiv
 
 FORCE:
+
+include eco/eco.mk
+-include flow/stages.mk
