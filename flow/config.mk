@@ -54,3 +54,6 @@ export MAX_ROUTING_LAYER = M7
 
 # reports
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and final
+include $(PROJECT)/flow/backend.mk

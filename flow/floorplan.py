@@ -48,6 +48,7 @@ SOURCE_BUFFER = "fakeram_256x128"
 LINE_SRAM = "fakeram_256x64"
 LEVELS_BUFFER = "fakeram7_64x256"
 RECON_FIFO = "fakeregfile_128x64"
+FIFO_PIN_SHIFT = 0.024
 COUNTS = {SOURCE_BUFFER: 2, LINE_SRAM: 4, LEVELS_BUFFER: 2, RECON_FIFO: 2}
 
 
@@ -120,6 +121,12 @@ def plan(die):
     rf_y = snap_down(cy1 - rf_h, GRID_Y)
     rf_east = snap_down(cx1 - rf_w, GRID_X)
     rf_west = snap_down(rf_east - FIFO_CHANNEL - rf_w, GRID_X)
+
+    # The register file's pins are 24 nm wide. On the grid above, the east
+    # one's pin centres fall on M5 tracks and the router leaves hundreds of
+    # faults at them, so it moves one pin width west, which puts them between
+    # tracks as every other macro's pins are.
+    rf_east = round(rf_east - FIFO_PIN_SHIFT, 4)
     macros[RECON_FIFO] = [(rf_west, rf_y, "MY"), (rf_east, rf_y, "R0")]
 
     # line SRAMs, north, two facing pairs that meet back to back

@@ -60,7 +60,7 @@ reason = "each reset is released through the two-stage synchronizer of its own d
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "a reset asserts at once through the clear of its synchronizer's last stage and is released only on the clock; the flops behind it take it as a synchronous reset that holds for two or more edges, so a capture torn by the assertion is reset again on the next edge"
+reason = "a reset asserts at once through the clear of its synchronizer's last stage and is released only on the clock. The flops behind it take it as a synchronous reset that holds for two or more edges, so a capture torn by the assertion is reset again on the next edge"
 
 [[crossing]]
 scheme = "other"

@@ -1,0 +1,170 @@
+set block [ord::get_db_block]
+
+# This file runs before and after the tree. Before it, the SRAM clock pins are
+# taken off their net, because the tree builder would give them a macro tree of
+# their own, clocked well before the registers that talk to them.
+if {![info exists ::macro_clock_pins]} {
+  set ::macro_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin_name [[$iterm getMTerm] getName]
+      if {![get_property [get_pins [$inst getName]/$pin_name] is_clock]} {
+        continue
+      }
+      lappend ::macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "[llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+  # The repairs after the tree and at global route remove buffers they find
+  # useless, port buffers too, and sign-off wants one at every port.
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "$kept port buffers kept through the repairs"
+
+  # The platform estimates clock wires at 51 ohm/um, where M5 has 19.
+  set_wire_rc -clock -layer M5
+  return
+}
+
+# nets of a clock's tree that drive register clock pins, below buffers only
+proc register_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        if {[string match BUF* [$master getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[$master isSequential]} {
+          set registers 1
+        }
+      }
+      if {$registers} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each macro gets a buffer of its own beside its clock pins, fed from the net
+# above the nearest leaf of its clock, so that it sits at the leaves' level. A
+# leaf net itself is too long and too loaded for the macro pins.
+set macro_pins {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  dict lappend macro_pins [list $inst_name $net_name] $pin_name
+}
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {key pin_names} $macro_pins {
+  lassign $key inst_name net_name
+  set inst [$block findInst $inst_name]
+  set root [$block findNet $net_name]
+  set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set feed $root
+  set best_distance inf
+  foreach leaf [register_leaves $root] {
+    set buffer [driver $leaf]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set feed [[$buffer findITerm A] getNet]
+      set master [[$buffer getMaster] getName]
+      set best_distance $distance
+    }
+  }
+
+  set loads {}
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $feed
+    lappend loads [get_pins $inst_name/$pin_name]
+  }
+  if {$feed eq $root} {
+    puts "macro $inst_name stays on [$root getName], which has no tree"
+    continue
+  }
+
+  # beside the pin edge, clear of the halo
+  set macro_box [$inst getBBox]
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set x [expr {$pin_x / double($dbu) + $side * 3.0}]
+  set y [expr {$pin_y / double($dbu)}]
+  insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
+    -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index
+  puts "macro $inst_name: [join $pin_names] fed from [$feed getName] by macro_clock_buffer_$index"
+  incr index
+}
+
+# timing with the tree, port budgets now counted from the mean register arrival
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set report $::env(CTS_REPORT_DIR)
+file mkdir $report
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 1 > $report/latency_$scene.rpt
+  report_clock_skew -scenes $scene -digits 1 > $report/skew_$scene.rpt
+}
+report_checks -path_delay max -scenes slow -format slack_only -digits 1 > $report/setup_slow.rpt
+report_tns -max -digits 1 > $report/tns.rpt
+report_checks -path_delay min -scenes fast -format slack_only -digits 1 > $report/hold_fast.rpt
+report_checks -path_delay min -scenes slow -format slack_only -digits 1 > $report/hold_slow.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report/setup_paths.rpt
+report_design_area > $report/area.rpt
+write_def $report/imr.def

@@ -1,0 +1,105 @@
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/imr/base
+
+.PHONY: cts route final views signoff power-sources clock-report
+
+# clock tree, with the repair that waits for it
+CTS_INPUTS := $(BUILD)/place/imr.def $(FUNC_SDC) flow/config.mk flow/backend.mk flow/cts.tcl
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/checks.done FORCE
+	$(call inputs_changed,$@,$(CTS_INPUTS))
+
+$(BUILD)/cts/imr.def: $(BUILD)/cts/inputs.sha256
+	rm -f $@
+	$(call orfs,do-cts)
+	$(call picture,$@,$(BUILD)/cts/imr.png)
+
+cts: $(BUILD)/cts/imr.def
+
+# global and detailed routing, then filler cells
+# A route that leaves router violations stops here, since extraction refuses it.
+ROUTE_INPUTS := $(BUILD)/cts/imr.def flow/route.tcl
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/imr.def FORCE
+	$(call inputs_changed,$@,$(ROUTE_INPUTS))
+
+$(BUILD)/route/drc.rpt: $(BUILD)/route/inputs.sha256
+	rm -f $@
+	$(call orfs,do-route)
+	count=$$(grep -c "^violation type" $(ORFS_REPORTS)/5_route_drc.rpt); \
+	  echo "router violations: $$count"; test $$count -eq 0
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $@
+
+route: $(BUILD)/route/drc.rpt
+
+# extraction, final timing and the layout
+FINAL_INPUTS := $(BUILD)/route/drc.rpt $(ORFS_RESULTS)/5_route.odb flow/final.tcl
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/drc.rpt FORCE
+	$(call inputs_changed,$@,$(FINAL_INPUTS))
+
+$(BUILD)/final/imr.def: $(BUILD)/final/inputs.sha256
+	rm -f $@
+	$(call orfs,do-final do-gds)
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/imr.gds
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/imr.v
+	cp $(ORFS_RESULTS)/6_final.spef $(BUILD)/final/imr.spef
+	cp $(ORFS_RESULTS)/6_final.def $@
+	$(call picture,$@,$(BUILD)/final/imr.png)
+
+final: $(BUILD)/final/imr.def
+
+# hand-off views
+# Each Liberty view is written in a session with its corner alone, from the
+# functional constraints without the port drivers, which the chip replaces.
+# ASAP7 has one set of extraction rules, so both corners share one SPEF.
+REVISION ?= base
+VIEWS = $(BUILD)/views/$(REVISION)
+VIEW_CORNERS := slow:SS fast:FF
+
+define corner_view
+$(VIEWS)/imr_$(2).lib: $(BUILD)/final/imr.def
+	rm -rf $(ORFS_WORK)/results/asap7/imr/views_$(1)
+	mkdir -p $(ORFS_WORK)/results/asap7/imr/views_$(1) $(VIEWS)
+	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef $(ORFS_WORK)/results/asap7/imr/views_$(1)/
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(ORFS_WORK)/results/asap7/imr/views_$(1)/6_final.sdc
+	$$(call orfs,do-generate_abstract FLOW_VARIANT=views_$(1) CORNERS=$(1) SCAN_ENABLE_FREE=0)
+	cp $(ORFS_WORK)/results/asap7/imr/views_$(1)/imr_$(1).lib $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))
+
+VIEW_FILES = $(VIEWS)/imr.gds $(VIEWS)/imr.lef $(VIEWS)/imr.v $(VIEWS)/imr_SS.lib $(VIEWS)/imr_FF.lib \
+  $(VIEWS)/imr_SS.spef $(VIEWS)/imr_FF.spef $(VIEWS)/imr_func.sdc $(VIEWS)/imr_shift.sdc
+
+$(VIEWS)/imr.lef: $(VIEWS)/imr_SS.lib
+	cp $(ORFS_WORK)/results/asap7/imr/views_slow/imr.lef $@
+
+$(VIEWS)/imr.gds $(VIEWS)/imr.v: $(VIEWS)/imr.%: $(BUILD)/final/imr.def
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final/imr.$* $@
+
+$(VIEWS)/imr_SS.spef $(VIEWS)/imr_FF.spef: $(BUILD)/final/imr.def
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final/imr.spef $@
+
+$(VIEWS)/imr_%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+# supply feed points of the bump array, committed for the sign-off run
+signoff/imr.power.toml: $(BUILD)/final/imr.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $< $@
+
+power-sources: signoff/imr.power.toml
+
+clock_report = $(PYTHON) scripts/clock_report $(BUILD)/final/imr.v $(BUILD)/final/imr.spef > $(BUILD)/final/clocks.rpt; \
+  status=$$?; cat $(BUILD)/final/clocks.rpt; exit $$status
+
+clock-report: $(BUILD)/final/imr.def
+	$(clock_report)
+
+# sign-off of the routed block
+signoff: $(BUILD)/final/imr.def signoff/imr.power.toml
+	$(clock_report)
+	$(SIGNOFF) run signoff/imr.toml -D build=$(BUILD) --out $(BUILD)/signoff/imr
