@@ -101,21 +101,29 @@ Points left open by the review
    * - Point
      - Resolution
      - Covered by
-   * - Configuration fetch under a fabric reset
-     - After its reset the fabric side waits before it answers a   `
-     - `fabric_reset`` (reset
-   * - in mid-handshake
-     - pending request, so the answer register never changes       d while the core may still capture it
-     - uring fetches)
+   * - Configuration fetch under a fabric reset in mid-handshake
+     - After its reset the fabric side waits seven ``hclk`` cycles before it
+       answers a pending request, so the answer register does not change
+       while the core may still be capturing it. In zero-delay simulation the
+       synchronizer's own release already covers the wait, so removing the
+       wait is not caught by any test.
+     - ``fabric_reset`` (resets during fetches); the wait itself is unchecked
    * - IR drop with the bump model
-     - The analysis feeds each rail at the bump points over the    s block
-     - ign-off ``ir``
+     - Each rail is fed at the chip's bumps over the block, 16 um pads on a
+       50 um pitch, at the points where the block's M9 straps of that rail
+       pass under a pad. The register files in the north-east corner are the
+       farthest from a VSS pad and set the drop.
+     - sign-off ``ir``
    * - M6 to M8 connection
-     - M7 via stacks join the M8 mesh to the M6 straps             s
-     - ign-off ``grid``, ``drc``
+     - M7 straps join the M6 straps to the M8 and M9 mesh, each pair of layers
+       by its own via arrays, because stacks from M9 straight to M6 left M7
+       pads wider than the layer allows and V6 cuts too close together.
+     - sign-off ``grid`` and ``drc``
    * - Hold buffering at macro pins in channels
-     - Channels sized for about five hold buffers an input         s
-     - ign-off ``slack`` at FF
+     - The 12 um channels between facing macros hold no rows, so hold buffers
+       for macro pins stand at the channel mouths. Hold repair after the tree
+       and at global route meets hold at FF.
+     - sign-off ``slack`` at FF
    * - Source reads blocked by ingest writes
-     - See S3                                                      `
-     - `backpressure``
+     - See S3.
+     - ``backpressure``
