@@ -10,7 +10,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place equiv early test units function layout-check ci clean FORCE
+.PHONY: all synth floorplan place equiv early test units function layout-check ci checks signoff signoff-base clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -90,6 +90,21 @@ CHAIN_REPORT := $(ORFS_WORK)/reports/asap7/imr/base/scan_chains.tsv
 layout-check: $(BUILD)/place/checks.done
 	$(PYTHON) scripts/check_layout.py $(BUILD)/place/imr.def --config flow/config.mk --chains $(CHAIN_REPORT)
 
+# the project's own checks on the routed block, where the sign-off command does not look
+CHECKS := $(BUILD)/checks
+
+checks: $(BUILD)/final/imr.def
+	scripts/scan_shift $(BUILD)/final/imr.v $(CHAIN_REPORT) --work $(CHECKS)/scan_shift
+	scripts/reset_xcheck $(BUILD)/final/imr.v --work $(CHECKS)/reset_netlist
+	scripts/reset_xcheck --rtl --work $(CHECKS)/reset_rtl
+	scripts/slvt_share $(BUILD)/final/imr.def
+	$(PYTHON) scripts/check_layout.py $(BUILD)/final/imr.def --config flow/config.mk --chains $(CHAIN_REPORT)
+	scripts/compare_rtl --work $(CHECKS)/compare
+
+# every level from the sources to GDS, the functional change included, then
+# the sign-off command and the project's own checks
+signoff: signoff-base checks
+
 # tests of the model and the project's scripts
 test:
 	$(PYTHON) -m pytest -q tests
@@ -131,3 +146,10 @@ FORCE:
 
 include eco/eco.mk
 -include flow/stages.mk
+
+# the README's layout picture, reduced from the final layout's
+doc/images/imr.png: $(BUILD)/final/imr.png
+	mkdir -p doc/images
+	convert $< -resize 640x -colors 64 -strip $@
+
+picture: doc/images/imr.png

@@ -18,8 +18,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # joined by its own via arrays and no stack leaves an M7 pad wider than the
 # layer's limit
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.35
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -30,12 +30,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The register files draw their current from one corner of the die, and the
-# core's M5 straps cross each of them once, so they get M5 straps of their own.
+# The register files draw their current from one corner of the die, far
+# from a VSS bump, and the core's M5 and M7 straps cross each of them once,
+# so they get M5 and M7 straps of their own.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8} -cut_pitch 0.114
 
 # memories, joined from their M4 pins to the M5 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}

@@ -100,6 +100,6 @@ clock-report: $(BUILD)/final/imr.def
 	$(clock_report)
 
 # sign-off of the routed block
-signoff: $(BUILD)/final/imr.def signoff/imr.power.toml
+signoff-base: $(BUILD)/final/imr.def signoff/imr.power.toml
 	$(clock_report)
 	$(SIGNOFF) run signoff/imr.toml -D build=$(BUILD) --out $(BUILD)/signoff/imr
