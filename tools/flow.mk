@@ -7,7 +7,9 @@ SIGNOFF ?= signoff
 EQCHECK ?= eqcheck
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# Synthesis and layout give different results at different thread counts,
+# so the count is fixed and a rerun repeats a result exactly.
+override NUM_CORES := 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIBERTY := $(PLATFORM_DIR)/lib/NLDM
