@@ -80,8 +80,8 @@ reason = "the macroblock count crosses in Gray code"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_edge_store.iedge_err", "u_src_ingest.src_err", "u_lvl_out.used", "u_mb_ctrl.state", "u_rec_out.head_valid", "u_rec_out.in_flight", "u_rec_out.reserved", "u_src_ingest.count", "u_src_ingest.mb_avail", "u_src_ingest.open", "u_src_ingest.open_kept"]
-reason = "busy and the sticky errors cross as levels"
+from = ["u_cfg_cdc.status_core"]
+reason = "busy and the sticky errors cross as levels, each from one register of the core domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -108,3 +108,7 @@ reason = "tool: as for mode_mapper, the copy without a mutant fails the workload
 [[mutants.keep]]
 module = "mb_ctrl"
 reason = "tool: as for mode_mapper, the copy without a mutant fails the workload run because of the variable part-select writes; the sequencer is checked by every run of the top-level bench and its slot-table assertions"
+
+[[retimed]]
+registers = ["u_requant.*"]
+reason = "the requantizer's stage registers are proved equal to the RTL by the project's own equivalence check of the placed netlist (make equiv), and the final netlist equal to the synthesized one by equiv; the sign-off command's reading of the RTL finds 14 of its stage-2 and stage-3 registers different from synthesis, so their fan-out rests on the random runs"
