@@ -3,14 +3,20 @@ Runs
 
 Each row is a run that decided something. Timing is at SS with maximum RC,
 5% OCV and the specification's uncertainty (setup) or at FF (hold), in ps on
-``clk``. Area is the placed standard-cell and macro area. A dash means that
-the stage did not produce the figure. The record of each run is the ``.rst``
-file of its number.
+``clk``. Area is the standard-cell and macro area. Overflow is the global
+router's count of tracks over the adjusted capacity (none over the real one),
+and DRC counts router and rule-deck violations. A dash means that the stage
+did not produce the figure. The record of each run is the ``.rst`` file of
+its number, and ``signoff.csv`` holds the figures of the last whole sign-off
+run, written by the sign-off command.
 
-====  ==========  ===========  ======  ========  ======  =========  =====  ==========  ========
-No.   Commit      Stage        WNS     TNS       Hold    Overflow   DRC    Area (um2)  Record
-====  ==========  ===========  ======  ========  ======  =========  =====  ==========  ========
-1     3598648     synthesis    -       -         -       -          -      -           ``01``
-2     effbaba     placement    -109.9  -8727.8   -       -          -      -           ``02``
-3     effbaba     placement    -25.9   -79.6     -8.9    -          -      17979       ``02``
-====  ==========  ===========  ======  ========  ======  =========  =====  ==========  ========
+===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
+No.  Commit   Stage      WNS     TNS      Hold   Overflow  DRC  Area (um2)  Record
+===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
+1    3598648  synthesis  -       -        -      -         -    -           ``01``
+2    effbaba  placement  -109.9  -8727.8  -      -         -    -           ``02``
+3    effbaba  placement  -25.9   -79.6    -8.9   -         -    17979       ``02``
+4    b514dfd  route      +11.2   0        +11.2  11        0    18328       ``03``
+5    677002f  route      +16.0   0        +7.4   11        0    18323       ``03``
+6    b1a58f9  sign-off   +20.8   0        +7.4   -         0    18221       ``04``
+===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
