@@ -116,9 +116,9 @@ units:
 	BUILD_DIR=$(BUILD)/unit_ctrl tests/unit/run_ctrl.sh
 	$(MAKE) -C tests/unit all BUILD=$(abspath $(BUILD))/unit_requant
 
-# sign-off of the function: locked targets, design, testbench and mutants
+# sign-off of the function: locked targets, design, testbench, coverage and mutants
 function:
-	$(SIGNOFF) run signoff/imr.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run signoff/imr.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
 
 # continuous integration: each step in turn, stopping at the first failure
 CI_STEPS := test units function place equiv early layout-check
