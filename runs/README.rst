@@ -19,4 +19,5 @@ No.  Commit   Stage      WNS     TNS      Hold   Overflow  DRC  Area (um2)  Reco
 4    b514dfd  route      +11.2   0        +11.2  11        0    18328       ``03``
 5    677002f  route      +16.0   0        +7.4   11        0    18323       ``03``
 6    b1a58f9  sign-off   +20.8   0        +7.4   -         0    18221       ``04``
+7    66eeca2  sign-off   +25.5   0        +7.0   -         0    18261       ``05``
 ===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
