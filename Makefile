@@ -103,7 +103,7 @@ checks: $(BUILD)/final/imr.def
 
 # every level from the sources to GDS, the functional change included, then
 # the sign-off command and the project's own checks
-signoff: signoff-base checks
+signoff: signoff-base checks eco-signoff
 
 # tests of the model and the project's scripts
 test:

@@ -24,3 +24,54 @@ $(ECO_RTL)/applied.sha256: $(BUILD)/eco/inputs.sha256
 	rmdir $(BUILD)/eco/next
 
 FORCE:
+
+# synthesis of the patched copy, with the frozen design's script and constraints
+ECO_SYNTH := $(BUILD)/eco/synth
+ECO_RTL_FILES = $(patsubst build/%,$(BUILD)/%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/imr_eco.json'))['files']))"))
+
+.PHONY: eco-synth eco-patch eco-final eco-signoff
+
+$(ECO_SYNTH)/inputs.sha256: $(ECO_RTL)/applied.sha256 FORCE
+	$(call inputs_changed,$@,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(call synth_command,$(ECO_RTL_FILES),$(FUNC_SDC),$(ECO_SYNTH)))
+
+$(ECO_SYNTH)/imr.v: $(ECO_SYNTH)/inputs.sha256
+	rm -rf $(ECO_SYNTH)/stages
+	$(call synth_command,$(ECO_RTL_FILES),$(FUNC_SDC),$(ECO_SYNTH))
+
+eco-synth: $(ECO_SYNTH)/imr.v
+
+# registers whose next state differs, and the cones that feed them
+ECO_PATCH_FILE := $(BUILD)/eco/patch.tsv
+
+$(ECO_PATCH_FILE): $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v --liberty $(CHECK_LIBS) -o $@ > $(BUILD)/eco/patch.log
+	cat $(BUILD)/eco/patch.log
+
+eco-patch: $(ECO_PATCH_FILE)
+
+# the layout ECO on a copy of the routed base database, then the base's final stage
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/imr/eco
+ECO_FINAL := $(BUILD)/eco/final
+eco_orfs = $(call orfs,FLOW_VARIANT=eco FINAL_REPORT_DIR=$(abspath $(ECO_FINAL)) $(1))
+
+$(ECO_FINAL)/imr.def: $(BUILD)/final/imr.def $(ECO_PATCH_FILE) flow/eco.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_FINAL)
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/base.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/base.sdc
+	$(call eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_PATCH=$(abspath $(ECO_PATCH_FILE)) ECO_REPORT_DIR=$(abspath $(ECO_FINAL)))
+	cat $(ECO_FINAL)/eco.rpt
+	$(call eco_orfs,do-6_report do-gds)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/imr.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/imr.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/imr.spef
+	cp $(ECO_RESULTS)/6_final.def $@
+	$(call picture,$@,$(ECO_FINAL)/imr.png)
+
+eco-final: $(ECO_FINAL)/imr.def
+
+# sign-off of the ECO layout, after the floorplan and scan checks on it
+eco-signoff: $(ECO_FINAL)/imr.def signoff/imr.power.toml
+	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(ECO_FINAL)/scan_chains.tsv
+	$(SIGNOFF) run signoff/imr_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/imr_eco

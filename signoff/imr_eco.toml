@@ -1,0 +1,158 @@
+include = ["signoff/imr.limits.toml", "signoff/imr.power.toml"]
+design = "designs/imr_eco.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/eco/synth/imr.v"
+def = "$build/eco/final/imr.def"
+gds = "$build/eco/final/imr.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the registers are 16-bit words on word addresses, every access is taken as a whole word whatever its size, and htrans[1] alone tells a transfer from idle"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[17]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[25]", "hrdata[26]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "the upper half of the read data is zero in every register but the identification word, whose zero bits these are"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+to = ["u_core_reset.u_stage*", "u_fabric_reset.u_stage*"]
+modes = ["func"]
+reason = "each reset is released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "a reset asserts at once through the clear of its synchronizer's last stage and is released only on the clock. The flops behind it take it as a synchronous reset that holds for two or more edges, so a capture torn by the assertion is reset again on the next edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in scan the pins drive the synchronous resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.ack_fabric"]
+reason = "four-phase request and acknowledge of the configuration fetch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.count_gray"]
+reason = "the macroblock count crosses in Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.status_core"]
+reason = "busy and the sticky errors cross as levels, each from one register of the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.fetch_cfg"]
+reason = "the answer holds still while the acknowledge is high, and the core takes it only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_src_ingest.fetch_qp"]
+reason = "the QP holds still while the request is high, and the fabric takes it only after its synchronized request"
+
+[power]
+mode = "func"
+workload = "test=workload,eco"
+
+[[mutants.keep]]
+module = "mode_mapper"
+reason = "tool: in the mutant flow, a write to a variable part-select comes out of the Verilog reader as an indexed read that runs partly out of range, which the bench's simulator evaluates wrongly, so the copy without a mutant already fails the workload run; the unit bench of the mode mapper stands in"
+
+[[mutants.keep]]
+module = "edge_store"
+reason = "tool: as for mode_mapper, the copy without a mutant fails the workload run because of the variable part-select writes; the edge store is checked by every run of the top-level bench"
+
+[[mutants.keep]]
+module = "mb_ctrl"
+reason = "tool: as for mode_mapper, the copy without a mutant fails the workload run because of the variable part-select writes; the sequencer is checked by every run of the top-level bench and its slot-table assertions"
+
+[[retimed]]
+registers = ["u_requant.*"]
+reason = "the requantizer's stage registers are proved equal to the RTL by the project's own equivalence check of the placed netlist (make equiv), and the final netlist equal to the synthesized one by equiv; the sign-off command's reading of the RTL finds 14 of its stage-2 and stage-3 registers different from synthesis, so their fan-out rests on the random runs"
+
+[frozen]
+start = "$build/final/imr.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+# the grid's straps and vias above the signal layers
+layers = ["V7", "M8", "V8", "M9"]
+except = [
+  "u_mb_ctrl.scan_empty$_DFFE_PP_",
+  "u_mb_ctrl.scan_single$_DFFE_PP_",
+  "_064400_",
+  "_064404_",
+  "_064408_",
+  "_064433_",
+  "_064445_",
+  "_079094_",
+  "_079095_",
+  "_079096_",
+  "_079097_",
+  "_079098_",
+  "_079099_",
+  "_079100_",
+  "_079101_",
+  "_079102_",
+  "_079103_",
+  "_079104_",
+  "_079105_",
+  "_079106_",
+  "_079107_",
+  "_079108_",
+  "_079109_",
+  "_079110_",
+]
+reason = "the change adds two registers as sinks on an existing leaf of the sequencer's clock gate, and removes the gates that fed only the old logic of the coded-block flags"
+
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized"
+max = 300
+
+# the base's cells, fill, decap and taps aside, recounted from the ECO layout
+[[goal]]
+figure = "eco_moved_pct"
+value = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"
+max = 2
