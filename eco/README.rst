@@ -83,3 +83,40 @@ model writes with its ECO option (``lvl_eco.hex`` and ``rec_eco.hex`` in each
 run's folder). The run ``single_level`` holds the affected blocks. The
 patched RTL fails it against the base expectations, and the base RTL fails
 it against the ECO expectations.
+
+Layout
+------
+
+The ECO is made on a copy of the routed base database, so that the base's
+RTL, scripts and database stay as they are. ``make eco-final`` runs these
+steps, each redone only when its inputs' content changes:
+
+==================  ===========================================================
+Target              Does
+==================  ===========================================================
+``eco-synth``       synthesizes the patched RTL with the base's script
+``eco-patch``       simulates the base and ECO netlists side by side and lists
+                    the registers whose next state differs (the 16 flags) and
+                    the new registers, with the ECO netlist's fan-in cones of
+                    them, their leaves named by register or port
+``eco-final``       on a copy of the routed base: removes the fill, creates the
+                    cones' cells, adds the two flops as scan flops on the
+                    nearest clock leaf of the sequencer's clock gate and
+                    splices them into two scan chains, rewires the flags' D
+                    pins, deletes the gates left without loads, places only the
+                    new cells, reroutes the touched nets, fills, and writes the
+                    DEF, netlist, SPEF and GDS under ``build/eco/final/``
+``eco-signoff``     the layout check with the updated chain report, then the
+                    sign-off of the ECO revision
+==================  ===========================================================
+
+The ECO revision's sign-off configuration (``signoff/imr_eco.toml``) takes the
+same limits as the base, freezes the pins, their order, the outline, the
+clock tree, the placement of every base cell, and the grid's V7 to M9 shapes,
+and holds the specification's targets as goals: at most 300 cells added or
+resized, and at most 2% of the base's cells moved. The two new flops and the
+22 gates that the change leaves without loads are listed as its exceptions.
+
+On the base layout of commit 66eeca2 the ECO added 173 cells and removed 22,
+resized and moved none, rerouted 312 nets and left no router violation. The
+two new flops joined chains 5 and 6, which grow from 469 to 470 flops.
