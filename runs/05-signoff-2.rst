@@ -39,3 +39,15 @@ specification, the SRAM timing on typical-only views with a 10% derate (so
 both are estimates), and the rule deck ran on 77 of the die's 384 windows.
 Three modules are kept out of the mutant draw because of a fault of the
 mutant flow (see ``signoff/imr.toml``).
+
+The project's clock report (``make clock-report``, ``runs/reports/imr-clocks.txt``)
+on the same layout gives the insertion delay at each register clock pin:
+
+======  =====  =====  ==========  ==========  ==========  ======  ===================
+Corner  Clock  Sinks  Min (ps)    Mean (ps)   Max (ps)    Spread  Macros off the mean
+======  =====  =====  ==========  ==========  ==========  ======  ===================
+SS      clk    7498   231.3       242.0       258.0       26.7    44.8 ps (10 macros)
+SS      hclk   1786   192.2       194.2       201.3       9.1     none
+FF      clk    7498   130.9       138.7       154.2       23.3    34.2 ps (10 macros)
+FF      hclk   1786   110.9       112.8       119.2       8.4     none
+======  =====  =====  ==========  ==========  ==========  ======  ===================
