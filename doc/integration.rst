@@ -8,8 +8,11 @@ provide.
 Views
 -----
 
-``make views`` builds every view of the routed block from a clean checkout,
-under ``build/views/base/``.
+Both revisions are delivered. ``make views`` builds every view of the
+signed-off base from a clean checkout under ``build/views/base/``, and
+``make views REVISION=eco`` those of the ECO revision under
+``build/views/eco/``. The two abstracts are the same, since the ECO keeps
+the pins and the outline.
 
 .. list-table::
    :header-rows: 1

@@ -56,14 +56,19 @@ REVISION ?= base
 VIEWS = $(BUILD)/views/$(REVISION)
 VIEW_CORNERS := slow:SS fast:FF
 
+# the ECO revision's views come from its own copy of the routed database
+VIEW_FINAL = $(if $(filter eco,$(REVISION)),$(BUILD)/eco/final,$(BUILD)/final)
+VIEW_RESULTS = $(ORFS_WORK)/results/asap7/imr/$(REVISION)
+VIEW_WORK = $(ORFS_WORK)/results/asap7/imr/views_$(REVISION)
+
 define corner_view
-$(VIEWS)/imr_$(2).lib: $(BUILD)/final/imr.def
-	rm -rf $(ORFS_WORK)/results/asap7/imr/views_$(1)
-	mkdir -p $(ORFS_WORK)/results/asap7/imr/views_$(1) $(VIEWS)
-	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef $(ORFS_WORK)/results/asap7/imr/views_$(1)/
-	sed '/set_driving_cell/d' $(FUNC_SDC) > $(ORFS_WORK)/results/asap7/imr/views_$(1)/6_final.sdc
-	$$(call orfs,do-generate_abstract FLOW_VARIANT=views_$(1) CORNERS=$(1) SCAN_ENABLE_FREE=0)
-	cp $(ORFS_WORK)/results/asap7/imr/views_$(1)/imr_$(1).lib $$@
+$(VIEWS)/imr_$(2).lib: $(VIEW_FINAL)/imr.def
+	rm -rf $(VIEW_WORK)_$(1)
+	mkdir -p $(VIEW_WORK)_$(1) $(VIEWS)
+	cp $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef $(VIEW_WORK)_$(1)/
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(VIEW_WORK)_$(1)/6_final.sdc
+	$$(call orfs,do-generate_abstract FLOW_VARIANT=views_$(REVISION)_$(1) CORNERS=$(1) SCAN_ENABLE_FREE=0)
+	cp $(VIEW_WORK)_$(1)/imr_$(1).lib $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))
 
@@ -71,15 +76,15 @@ VIEW_FILES = $(VIEWS)/imr.gds $(VIEWS)/imr.lef $(VIEWS)/imr.v $(VIEWS)/imr_SS.li
   $(VIEWS)/imr_SS.spef $(VIEWS)/imr_FF.spef $(VIEWS)/imr_func.sdc $(VIEWS)/imr_shift.sdc
 
 $(VIEWS)/imr.lef: $(VIEWS)/imr_SS.lib
-	cp $(ORFS_WORK)/results/asap7/imr/views_slow/imr.lef $@
+	cp $(VIEW_WORK)_slow/imr.lef $@
 
-$(VIEWS)/imr.gds $(VIEWS)/imr.v: $(VIEWS)/imr.%: $(BUILD)/final/imr.def
+$(VIEWS)/imr.gds $(VIEWS)/imr.v: $(VIEWS)/imr.%: $(VIEW_FINAL)/imr.def
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/final/imr.$* $@
+	cp $(VIEW_FINAL)/imr.$* $@
 
-$(VIEWS)/imr_SS.spef $(VIEWS)/imr_FF.spef: $(BUILD)/final/imr.def
+$(VIEWS)/imr_SS.spef $(VIEWS)/imr_FF.spef: $(VIEW_FINAL)/imr.def
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/final/imr.spef $@
+	cp $(VIEW_FINAL)/imr.spef $@
 
 $(VIEWS)/imr_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS)
