@@ -153,3 +153,10 @@ doc/images/imr.png: $(BUILD)/final/imr.png
 	convert $< -resize 640x -colors 64 -strip $@
 
 picture: doc/images/imr.png
+
+# the ECO revision's layout picture, for its run record
+doc/images/imr_eco.png: $(BUILD)/eco/final/imr.png
+	mkdir -p doc/images
+	convert $< -resize 640x -colors 64 -strip $@
+
+picture-eco: doc/images/imr_eco.png

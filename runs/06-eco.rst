@@ -40,3 +40,6 @@ The ECO is larger than the roughly 100 gates of the estimate because the
 cones copied are those of the whole flag logic as synthesized from the
 patched RTL, of which 22 gates replace the base's. It is within the 300
 cells of the specification.
+
+The ECO layout's picture is ``doc/images/imr_eco.png`` (``make picture-eco``);
+at this scale it looks the same as the base's, since no base cell moved.
