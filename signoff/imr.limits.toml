@@ -87,3 +87,8 @@ max = 420
 [[goal]]
 figure = "bench_loop_cycles"
 max = 24
+
+# outline at RTL freeze: 3:2 die at 54% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 36280
