@@ -254,12 +254,15 @@ module requant #(
       s2_group <= s1_group;
       s2_shift <= s1_qp_per + 4'(s1_kind == KIND_DC);
       s2_lambda <= s1_lambda;
-      s2_zero_threshold <= s1_zero_threshold;
       s2_pow_threshold <= s1_pow_threshold;
       s2_pow_threshold_up <= s1_pow_threshold_up;
-      s2_product <= s1_product;
-      s2_negative <= s1_negative;
-      s2_active <= s1_active;
+      for (int k = 0; k < 4; k++)
+        s2_zero_threshold[k] <= s1_zero_threshold[k];
+      for (int i = 0; i < LANES; i++) begin
+        s2_product[i] <= s1_product[i];
+        s2_negative[i] <= s1_negative[i];
+        s2_active[i] <= s1_active[i];
+      end
     end
   end
 
@@ -354,16 +357,18 @@ module requant #(
       s3_lambda <= s2_lambda;
       s3_lambda3 <= s2_lambda3;
       s3_lambda5 <= s2_lambda5;
-      s3_lo <= s2_lo;
-      s3_ez <= s2_ez;
-      s3_distortion_lo <= s2_distortion_lo;
-      s3_distortion_hi <= s2_distortion_hi;
-      s3_rate_len <= s2_rate_len;
-      s3_lo_nonzero <= s2_lo_nonzero;
-      s3_lo_pow <= s2_lo_pow;
-      s3_choose <= s2_choose;
-      s3_negative <= s2_negative;
-      s3_active <= s2_active;
+      for (int i = 0; i < LANES; i++) begin
+        s3_lo[i] <= s2_lo[i];
+        s3_ez[i] <= s2_ez[i];
+        s3_distortion_lo[i] <= s2_distortion_lo[i];
+        s3_distortion_hi[i] <= s2_distortion_hi[i];
+        s3_rate_len[i] <= s2_rate_len[i];
+        s3_lo_nonzero[i] <= s2_lo_nonzero[i];
+        s3_lo_pow[i] <= s2_lo_pow[i];
+        s3_choose[i] <= s2_choose[i];
+        s3_negative[i] <= s2_negative[i];
+        s3_active[i] <= s2_active[i];
+      end
     end
   end
 
@@ -504,13 +509,17 @@ module requant #(
     if (s3_valid) begin
       s4_group <= s3_group;
       s4_lambda_skip <= s3_lambda[15:4];
-      s4_group_sum <= s3_group_sum;
-      s4_group_carry <= s3_group_carry;
-      s4_context_out <= s3_context_out;
-      s4_round_up <= s3_round_up;
       s4_skip_cost <= s3_skip_cost;
-      s4_level_lo <= s3_level_lo;
-      s4_level_hi <= s3_level_hi;
+      for (int k = 0; k < 4; k++) begin
+        s4_group_sum[k] <= s3_group_sum[k];
+        s4_group_carry[k] <= s3_group_carry[k];
+        s4_context_out[k] <= s3_context_out[k];
+        s4_round_up[k] <= s3_round_up[k];
+      end
+      for (int i = 0; i < LANES; i++) begin
+        s4_level_lo[i] <= s3_level_lo[i];
+        s4_level_hi[i] <= s3_level_hi[i];
+      end
     end
   end
 

@@ -109,6 +109,3 @@ reason = "tool: as for mode_mapper, the copy without a mutant fails the workload
 module = "mb_ctrl"
 reason = "tool: as for mode_mapper, the copy without a mutant fails the workload run because of the variable part-select writes; the sequencer is checked by every run of the top-level bench and its slot-table assertions"
 
-[[retimed]]
-registers = ["u_requant.*"]
-reason = "the requantizer's stage registers are proved equal to the RTL by the project's own equivalence check of the placed netlist (make equiv), and the final netlist equal to the synthesized one by equiv; the sign-off command's reading of the RTL finds 14 of its stage-2 and stage-3 registers different from synthesis, so their fan-out rests on the random runs"
