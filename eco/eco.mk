@@ -71,7 +71,11 @@ $(ECO_FINAL)/imr.def: $(BUILD)/final/imr.def $(ECO_PATCH_FILE) flow/eco.tcl
 
 eco-final: $(ECO_FINAL)/imr.def
 
+# the sign-off's frozen table, with the stage's added registers and removed cells as exceptions
+signoff/imr_eco.frozen.toml: $(ECO_FINAL)/imr.def scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $(ECO_FINAL)/cells.tsv $@
+
 # sign-off of the ECO layout, after the floorplan and scan checks on it
-eco-signoff: $(ECO_FINAL)/imr.def signoff/imr.power.toml
+eco-signoff: $(ECO_FINAL)/imr.def signoff/imr.power.toml signoff/imr_eco.frozen.toml
 	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(ECO_FINAL)/scan_chains.tsv
 	$(SIGNOFF) run signoff/imr_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/imr_eco

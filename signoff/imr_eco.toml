@@ -1,4 +1,4 @@
-include = ["signoff/imr.limits.toml", "signoff/imr.power.toml"]
+include = ["signoff/imr.limits.toml", "signoff/imr.power.toml", "signoff/imr_eco.frozen.toml"]
 design = "designs/imr_eco.json"
 
 [[macro]]
@@ -108,43 +108,6 @@ reason = "tool: as for mode_mapper, the copy without a mutant fails the workload
 [[mutants.keep]]
 module = "mb_ctrl"
 reason = "tool: as for mode_mapper, the copy without a mutant fails the workload run because of the variable part-select writes; the sequencer is checked by every run of the top-level bench and its slot-table assertions"
-
-[[retimed]]
-registers = ["u_requant.*"]
-reason = "the requantizer's stage registers are proved equal to the RTL by the project's own equivalence check of the placed netlist (make equiv), and the final netlist equal to the synthesized one by equiv; the sign-off command's reading of the RTL finds 14 of its stage-2 and stage-3 registers different from synthesis, so their fan-out rests on the random runs"
-
-[frozen]
-start = "$build/final/imr.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-# the grid's straps and vias above the signal layers
-layers = ["V7", "M8", "V8", "M9"]
-except = [
-  "u_mb_ctrl.scan_empty$_DFFE_PP_",
-  "u_mb_ctrl.scan_single$_DFFE_PP_",
-  "_064400_",
-  "_064404_",
-  "_064408_",
-  "_064433_",
-  "_064445_",
-  "_079094_",
-  "_079095_",
-  "_079096_",
-  "_079097_",
-  "_079098_",
-  "_079099_",
-  "_079100_",
-  "_079101_",
-  "_079102_",
-  "_079103_",
-  "_079104_",
-  "_079105_",
-  "_079106_",
-  "_079107_",
-  "_079108_",
-  "_079109_",
-  "_079110_",
-]
-reason = "the change adds two registers as sinks on an existing leaf of the sequencer's clock gate, and removes the gates that fed only the old logic of the coded-block flags"
 
 [[goal]]
 figure = "eco_cells_changed"
