@@ -1,4 +1,4 @@
-include = ["signoff/imr.limits.toml", "signoff/imr.power.toml"]
+include = ["signoff/imr.limits.toml", "signoff/imr.power.toml", "signoff/imr.faults.toml"]
 design = "design.json"
 
 [[macro]]

@@ -1,6 +1,6 @@
 #!/bin/sh
 # usage: tests/unit/run_ctrl.sh
-# BUILD_DIR and CASES override the defaults
+# BUILD_DIR, CASES and CELL_MODELS override the defaults
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 build=${BUILD_DIR:-build/unit_ctrl}
 cases=${CASES:-tests/cases/unit_ctrl}
 bench=ctrl_mode_mapper_tb
-sources="tests/unit/$bench.sv rtl/mode_mapper.sv"
+sources="tests/unit/$bench.sv rtl/mode_mapper.sv tests/unit/ctrl_mode_mapper_index.sv"
 passed=0
 failed=0
 
@@ -54,6 +54,53 @@ if [ $status -eq 0 ] && echo "$result" | grep -q " 0 failed"; then
 else
   failed=$((failed + 1))
 fi
+
+# index range checks, bound into every run of the top-level testbench
+cells=${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+macros="sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeram7_64x256.v sim/fakeregfile_128x64.v"
+checks="tests/unit/ctrl_mb_ctrl_index.sv tests/unit/ctrl_edge_store_index.sv tests/unit/ctrl_mode_mapper_index.sv"
+design=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+runs=$(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+
+top_passed() {
+  [ "$1" -eq 0 ] && grep -q "^BENCH PASS" "$2" && ! grep -q "BENCH FAIL" "$2" &&
+    [ "$(grep -c "^index checks: " "$2")" -eq 3 ]
+}
+
+rm -rf "$build/top_vl"
+tools/verilate.sh --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module imr_tb --Mdir "$build/top_vl" \
+  -v "$cells" $macros $design tb/imr_tb.sv $checks > "$build/top_verilate.log" 2>&1
+built=$?
+
+while read -r plusargs; do
+  name=$(echo "$plusargs" | tr -d + | tr ' ' ,)
+
+  tools/sim.sh --timescale 1ns/1ps --top imr_tb -v "$cells" -nospecify $macros $design tb/imr_tb.sv $checks \
+    $plusargs "+period_ns=$period" > "$build/top_$name.sim.log" 2>&1
+  if top_passed $? "$build/top_$name.sim.log"; then
+    echo "four-state index checks, $name: pass"
+    passed=$((passed + 1))
+  else
+    echo "four-state index checks, $name: FAIL, see $build/top_$name.sim.log"
+    failed=$((failed + 1))
+  fi
+
+  status=1
+  if [ $built -eq 0 ]; then
+    "$build/top_vl/Vimr_tb" $plusargs "+period_ns=$period" > "$build/top_$name.run.log" 2>&1
+    status=$?
+  fi
+  if top_passed $status "$build/top_$name.run.log"; then
+    echo "two-state  index checks, $name: pass"
+    passed=$((passed + 1))
+  else
+    echo "two-state  index checks, $name: FAIL, see $build/top_$name.run.log"
+    failed=$((failed + 1))
+  fi
+done <<EOF
+$runs
+EOF
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
