@@ -157,20 +157,23 @@ M1     0.018       0.54   rows    followpins
 M2     0.018       0.54   rows    followpins
 M5     0.12        5.4    0.3     straps as the platform's
 M6     0.288       5.4    0.513   straps as the platform's
-M8     0.96        10.8   3.069   horizontal mesh, between the M6 pairs
-M9     1.6         10.8   2.7     vertical mesh, the block's supply pins
+M7     0.544       10.8   1.35    straps between M6 and the mesh
+M8     1.6         5.4    2.7     horizontal mesh
+M9     1.6         5.4    2.7     vertical mesh, the block's supply pins
 =====  ==========  =====  ======  ======================================
 
 Offsets count from the core's lower-left corner, and each pitch holds one
-strap of each net. The M9 straps join the M6 straps through via stacks on M7
-and M8 where they cross, and join the M8 straps where those cross. M6 and M8
-both run east to west, so M8 is set midway between the M6 pairs, in the
-4.73 um between them. An M8 strap under 1 um wide needs 0.5 um of space to
-the stacks' M8 landings, and the 0.96 um straps leave 1.88 um on each side. A
-strap of 1.6 um would need 1 um, and its stacks to the second net were not
-built. Via arrays from M6 up use a cut pitch of 0.114 um, which keeps the V6,
-V7 and V8 cuts at the spacing that the rule deck asks for.
+strap of each net, so the M8 and M9 straps of the two nets alternate every
+2.7 um with 1.1 um between them. Each level joins the next through its own
+via arrays, so no via stack leaves an M7 landing wider than the layer allows.
+The cut pitches of the arrays keep the V6, V7 and V8 cuts at the spacing that
+the rule deck asks for (0.34 by 0.08 um from M6 to M7, 0.114 um above).
 
-With 10.8 um between the M9 straps of one net, every 16 um bump pad of the
-chip covers at least one strap of its net. The memories connect from their M4
+The register files draw their current from one corner of the die, far from
+a VSS bump, and the core's M5 and M7 straps cross each of them once. They
+therefore get straps of their own over them, on M5 at a 1.08 um pitch and on
+M7 at a 2.7 um pitch.
+
+With 5.4 um between the M9 straps of one net, every 16 um bump pad of the
+chip covers at least two straps of its net. The memories connect from their M4
 supply pins to the M5 straps that cross them, within a 2 um halo.

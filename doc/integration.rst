@@ -2,17 +2,46 @@ Integration notes
 =================
 
 IMR is delivered as a hard block for the transcoder chip, which places four
-instances. This chapter lists what the chip receives and what it must
-provide.
+instances. Two revisions are delivered until picture-quality approval
+chooses between them: the base and the ECO revision of the Functional ECO
+notes. They share the outline, pins, macros, keep-out, grid and clock tree.
+This chapter lists what the chip receives and what it must provide. Figures
+come from the last whole sign-off runs, run 5 for the base and run 6 for the
+ECO revision.
+
+Building
+--------
+
+Each revision is built from the checkout with make. Every target first
+builds what it needs, so each line of the table works from a clean checkout.
+The ECO revision is made on a copy of the routed base database, so its
+targets build the base layout first.
+
+===========================  ========  ========================================
+Target                       Revision  Builds
+===========================  ========  ========================================
+``make final``               base      synthesis, floorplan, placement and
+                                       scan, clock tree, routing, extraction
+                                       and GDS, in ``build/final/``
+``make signoff-base``        base      the clock report and the sign-off, in
+                                       ``build/signoff/imr/``
+``make views``               base      the views, in ``build/views/base/``
+``make eco-final``           ECO       the patched copy of the RTL, its
+                                       synthesis, the comparison of the two
+                                       netlists and the change to the routed
+                                       base, in ``build/eco/final/``
+``make eco-signoff``         ECO       the layout check and the sign-off, in
+                                       ``build/signoff/imr_eco/``
+``make views REVISION=eco``  ECO       the views, in ``build/views/eco/``
+``make signoff``             both      both sign-offs, and the project's own
+                                       checks on the base
+===========================  ========  ========================================
 
 Views
 -----
 
-Both revisions are delivered. ``make views`` builds every view of the
-signed-off base from a clean checkout under ``build/views/base/``, and
-``make views REVISION=eco`` those of the ECO revision under
-``build/views/eco/``. The two abstracts are the same, since the ECO keeps
-the pins and the outline.
+Both revisions have the same set of views, and the two abstracts are the
+same, since the ECO keeps the pins and the outline.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +71,15 @@ the pins and the outline.
 Each timing view is written in a session with one corner loaded, because a
 view written with several corners loaded takes the slow corner's
 clock-to-output at the fast corner and hides hold misses at the chip level.
-The views are written from constraints without the port driving cells, since
-the chip's own drivers replace them.
+The timing views are written from constraints without the port driving
+cells, since the chip's own drivers replace them. The two parasitics files
+are the same, because the kit has one set of extraction rules for both
+corners.
+
+The constraint views are plain SDC that stands alone. The reference pins of
+the port budgets are resolved from the routed database when the views are
+written, and no other file is sourced. ``make views-check`` loads every view
+in a fresh timing session.
 
 Clocks and resets
 -----------------
@@ -52,8 +88,37 @@ Clocks and resets
 Interface chapter, and ``hclk`` the 400 MHz fabric clock. The two are
 asynchronous and the block keeps every crossing inside, so the chip needs no
 exception between them at the block's pins. ``rst_n`` and ``hresetn`` may be
-asserted asynchronously; the block synchronizes their release. In scan shift
-both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
+asserted asynchronously, and the block synchronizes their release. In scan
+shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
+
+The chip balances its clock tree against the block's insertion delay, which
+the project's clock report gives for the base in run 5. It is taken from the
+clock pin to each register clock pin, midway between early and late arrival,
+and the spread between the earliest and the latest register is the skew. The
+last column is the largest distance of a memory's clock pin from the mean,
+over the ten memories on ``clk``.
+
+======  =====  =====  ========  =========  ========  ===========  ============
+Corner  Clock  Sinks  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)  Macros (ps)
+======  =====  =====  ========  =========  ========  ===========  ============
+SS      clk    7,498  231.3     242.0      258.0     26.7         44.8
+SS      hclk   1,786  192.2     194.2      201.3     9.1          none
+FF      clk    7,498  130.9     138.7      154.2     23.3         34.2
+FF      hclk   1,786  110.9     112.8      119.2     8.4          none
+======  =====  =====  ========  =========  ========  ===========  ============
+
+The insertion delay grows by 103 ps on ``clk`` and 81 ps on ``hclk`` from FF
+to SS, so the chip's tree must be balanced at both corners. The port budgets
+are counted from the mean arrival at the port registers, which the sign-off
+of run 5 puts within 1 ps of the means above.
+
+No clock report was made of the ECO revision. Its sign-off (run 6) found the
+clock tree unchanged apart from the two flops that the change adds, which
+its frozen check lists as the only allowed changes. They hang on two
+existing leaves of the sequencer's clock gate, which brings ``clk`` to 7,500
+sinks. The table therefore stands for the ECO revision as well, and run 6's
+mean arrivals on ``clk``, as the sign-off measures them, are within 0.2 ps
+of run 5's.
 
 Port budgets
 ------------
@@ -64,24 +129,136 @@ the mean clock arrival at the port registers: 470 ps on the source link,
 1.25 ns on the AHB-Lite ports against ``hclk``, and 30% of the period on the
 other ports. Inputs are driven by ``BUFx2_ASAP7_75t_R``, outputs load 5 fF,
 and the reconstruction link 10 fF because its writer is across the die. The
-chip's wiring to these pins must fit within the rest of each period.
+chip's wiring to these pins must fit within the rest of each period. The
+minimum delay is 0 ps on every port but the two resets.
 
-Pins and floorplan
-------------------
+Hold
+----
+
+The worst hold slack of the block is found at FF, and it is the same in
+both modes. Between registers it is 10.5 ps in the base (run 5) and 10.4 ps
+in the ECO revision (run 6). At the ports it is taken against the minimum
+delay of 0 ps, with the 8 ps hold uncertainty and 5% OCV of the sign-off.
+
+============================  =====================  =====================
+Ports                         Input to register,     Register to output,
+                              base / ECO (ps)        base / ECO (ps)
+============================  =====================  =====================
+Source link                   17.9 / 17.7            100.7 / 100.9
+Inter-edge link               20.3 / 20.1            85.2 / 85.4
+Levels link                   37.3 / 37.2            85.8 / 86.0
+Reconstruction link           27.6 / 27.4            64.5 / 64.7
+AHB-Lite                      14.4 / 14.4            59.7 / 59.7
+Scan, chains 0 to 15          7.0 / 6.7              62.1 / 62.6
+Scan, chains 16 and 17        46.1 / 46.1            113.0 / 113.0
+============================  =====================  =====================
+
+The worst input path runs from ``scan_in[1]`` to the scan input of
+``u_requant.unit_mf[1][0]``, and the worst output path from
+``u_ahb_regs.data_valid`` to ``hreadyout``.
+
+Flat timing of a block inside a top has read hold 4 to 6 ps worse on this kit
+than the block's own sign-off. The chip must leave 6 ps of every slack above
+to that loss, and plan on the smaller of the two revisions' figures. This
+leaves 4.4 ps between registers and 0.7 ps at ``scan_in[0]`` to
+``scan_in[15]``. The chip must therefore change those scan inputs no earlier
+than the block's mean clock arrival, and may take at most 0.7 ps of their
+slack for its own clock skew. The other inputs leave at least 8.4 ps
+(AHB-Lite) and the outputs at least 53.7 ps, and that is all that the chip's
+own skew and hold at those pins may take.
+
+Pins
+----
 
 The source link enters on the west edge, the levels and reconstruction links
 leave on the east edge, and the inter-edge link and the AHB-Lite ports are on
-the north edge. Clock, resets and scan are on the south edge. Signals use M1
-to M7 only, so the chip may route over the block on M8 and M9 outside the
-block's own straps. The 14 x 14 um keep-out at 40% of the width and
-mid-height holds one of the chip's process and temperature monitors, which
-the chip places there with its own M1 to M4 wiring.
+the north edge. Clock, resets and scan are on the south edge.
+
+Keep-out
+--------
+
+The keep-out for one of the chip's process and temperature monitors is the
+square from (86.40, 70.74) to (100.40, 84.74) um in die coordinates. It is
+14 x 14 um, centred 40% of the width from the west edge and at mid-height,
+(93.31, 77.76), and snapped to the sites and rows. The block places no cell
+in it and routes no wire on M1 to M4 inside it, and the layout check holds
+both revisions to that. The block's M1 and M2 rails end at its edges. Its
+signal wires cross the keep-out on M5 to M7 and its grid on M5 to M9, so the
+monitor and its wiring must stay on M1 to M4.
+
+The abstract leaves the keep-out open on the device layers and on M1 to M4,
+and obstructs every other layer over the whole outline. The chip places the
+monitor there by hand, since its placer sees the block's outline as taken.
+
+Routing over the block
+----------------------
+
+The block routes its signals on M2 to M7. Its grid takes M8 and M9 over the
+whole core with straps 1.6 um wide, ``VDD`` and ``VSS`` in turn every
+2.7 um, which leaves 1.1 um between two straps. The kit asks for 1.0 um
+beside a wire wider than 1 um over a parallel run longer than 1.8 um, so no
+wire of the chip fits between the straps, and the abstract obstructs M8 and
+M9 over the whole outline as well. The chip can therefore route no signal
+across the block on M1 to M9.
 
 Power
 -----
 
-The supply pins are the block's M9 straps (``VDD`` and ``VSS``). The chip
-feeds them from its bump array over the block. The block is signed off at
-2% static drop per rail with the supply applied at the bump points over it.
-The chip's own grid and package drop add to this, so the chip's budget must
-allow for the block's share.
+The supply pins are the block's M9 straps, 41 on ``VDD`` and 42 on ``VSS``,
+running south to north. The chip feeds them from its bump array over the
+block. The drop analysis of the sign-off feeds them from 16 um pads on a
+50 um pitch, which ``make power-sources`` writes into the sign-off
+configuration from the routed layout. The ``VDD`` pads are centred on the
+die's centre and the ``VSS`` pads are offset by 25 um east and north, so
+that the two nets form one checkerboard. Each pad feeds every strap of its
+net that it covers, at points 2 um apart, and the analysis takes these
+points as ideal supplies. The ECO leaves M9 unchanged, so the same points
+serve both revisions.
+
+=======  ====================================  ======================  ======
+Net      Pad centres, x (um)                   Pad centres, y (um)     Points
+=======  ====================================  ======================  ======
+``VDD``  16.64, 66.64, 116.64, 166.64, 216.64  27.76, 77.76, 127.76    459
+``VSS``  41.64, 91.64, 141.64, 191.64          2.76, 52.76, 102.76,    390
+                                               152.76
+=======  ====================================  ======================  ======
+
+The ``VSS`` pads of the south and north rows lie partly off the die. The chip
+must place each instance so that its bumps fall on these points, or repeat
+the analysis with its own.
+
+The drop is static, from the power of the workload run at TT (59.94 mW in
+run 5 and 59.95 mW in run 6). The specification's limit of 2% per rail
+covers the block, the chip's grid and the package together, since their
+drops add. The chip's grid and package must therefore keep within what the
+block leaves at each instance.
+
+=======  ===============  ===============  ===========================
+Net      Drop, run 5      Drop, run 6      Left of the 2% for the chip
+=======  ===============  ===============  ===========================
+``VDD``  1.27% (8.86 mV)  1.27% (8.86 mV)  0.73%
+``VSS``  1.46% (10.2 mV)  1.46% (10.2 mV)  0.54%
+=======  ===============  ===============  ===========================
+
+The worst point on ``VDD`` is a clock buffer near the north edge at
+(183.4, 152.0), and on ``VSS`` the north-east reconstruction FIFO at
+(225.3, 135.4), in the north-east corner, which no ``VSS`` pad covers.
+
+Estimates
+---------
+
+Two kinds of figure rest on data that the kit does not have, and are
+estimates:
+
+* The timing of every path into, out of or through a memory. The kit's
+  memories have a typical timing view only, so the constraints derate their
+  delays by 10% either way at both corners. This holds for such paths in
+  both runs and for the arcs through the memories in the timing views.
+* The power and the IR drop. The memories' views carry no power, so the
+  analysis takes the specification's figures of 3 mW for each 256x128
+  memory, 2 mW for each 256x64 or 64x256 memory and 1.5 mW for each
+  two-port memory, 21 mW in all. The activity comes from a simulation
+  without cell delays, so glitch power is left out.
+
+The rule deck ran on 77 of the die's 384 windows in both runs, so the chip's
+own DRC of its merged layout must cover the block in full.

@@ -36,34 +36,37 @@ result is used once the flag is clear.
 
 No cycle is added. The 4x4 loop stays at 24 cycles and the macroblock
 interval at 392 cycles on the throughput run, as the bench reports for both
-revisions.
+revisions (run 5 and run 6).
 
 Size
 ----
 
-The figures below come from synthesis at the core clock, at the slow corner.
-The fan-in cone counts the cells that feed the 16 coded-block flag registers
-and, in the ECO revision, the two new registers, back to other registers.
+The change adds two registers and the logic that sets them and clears the
+flag. Synthesis of the whole design, with the same script and constraints
+for both revisions, gives these figures in their sign-off runs:
 
-=======================================  ==========  ==========
-Measure                                  Base        ECO
-=======================================  ==========  ==========
-``mb_ctrl`` alone, cells                 4,846       4,924
-``mb_ctrl`` alone, registers             1,013       1,015
-Whole design, registers                  9,281       9,283
-Whole design, fan-in cone of the flags   80          185
-Whole design, cells                      53,132      54,295
-=======================================  ==========  ==========
+=====================================  ==========  ==========
+Measure                                Base        ECO
+=====================================  ==========  ==========
+Cells without the macros               54,269      54,951
+Registers                              9,284       9,286
+=====================================  ==========  ==========
 
-The change itself is about 100 cells and two registers. The whole-design
-count moves by far more, because the base netlist misses the clock before
-layout and a small change alters how synthesis maps unrelated paths. The
-layout ECO therefore copies the cone of the changed registers into the routed
-base database instead of taking a new netlist.
+The whole-design count moves by 682 cells, far more than the change,
+because the base netlist misses the clock before layout and a small change
+alters how synthesis maps unrelated paths. The layout ECO therefore takes
+only the fan-in cones of the changed registers from the new netlist, back to
+other registers and ports, and copies them into the routed base database.
+In run 6 the comparison of the two netlists found 171 cells in the cones of
+the 16 coded-block flags and the two new registers. They are the whole flag
+logic as synthesized from the patched RTL, and 22 of them replace gates of
+the base, so the change is larger than the roughly 100 gates of the
+estimate.
 
-The longest new path runs from the group registers in ``requant`` to ``cbf``
-and arrives at 586 ps, which leaves 525 ps of setup slack in synthesis with
-ideal clocks.
+Run 6 gives the 16 flags and the two new registers a worst setup slack of
+321 ps at SS, on the path from ``u_requant.rq_grp_lvl[1]`` to
+``u_mb_ctrl.cbf[13]``, and a worst hold slack of 17.6 ps at FF, where the
+whole block has 23.8 ps and 6.7 ps.
 
 Building
 --------
@@ -100,15 +103,20 @@ Target              Does
                     the new registers, with the ECO netlist's fan-in cones of
                     them, their leaves named by register or port
 ``eco-final``       on a copy of the routed base: removes the fill, creates the
-                    cones' cells, adds the two flops as scan flops on the
-                    nearest clock leaf of the sequencer's clock gate and
-                    splices them into two scan chains, rewires the flags' D
-                    pins, deletes the gates left without loads, places only the
-                    new cells, reroutes the touched nets, fills, and writes the
-                    DEF, netlist, SPEF and GDS under ``build/eco/final/``
+                    cones' cells, adds the two flops as scan flops, each on the
+                    nearest clock leaf of the sequencer's clock gate, splices
+                    each into a chain ahead of the nearest flop on that leaf,
+                    rewires the flags' D pins, deletes the gates left without
+                    loads, places only the new cells, reroutes the touched
+                    nets, fills, and writes the DEF, netlist, SPEF and GDS
+                    under ``build/eco/final/``
 ``eco-signoff``     the layout check with the updated chain report, then the
                     sign-off of the ECO revision
 ==================  ===========================================================
+
+The base's cells are locked while the new cells are placed. The stage sizes
+or buffers cells only where the timing on the global routes misses, so that
+a met design is not disturbed.
 
 The ECO revision's sign-off configuration (``signoff/imr_eco.toml``) takes the
 same limits as the base, freezes the pins, their order, the outline, the
@@ -117,6 +125,61 @@ and holds the specification's targets as goals: at most 300 cells added or
 resized, and at most 2% of the base's cells moved. The two new flops and the
 22 gates that the change leaves without loads are listed as its exceptions.
 
-On the base layout of commit 66eeca2 the ECO added 173 cells and removed 22,
-resized and moved none, rerouted 312 nets and left no router violation. The
-two new flops joined chains 5 and 6, which grow from 469 to 470 flops.
+Result
+------
+
+Run 6 made the change on the routed base of run 5 (commit 66eeca2) with the
+ECO stage of commit 35b11cf, and its sign-off passed. The timing on the
+global routes met (9.9 ps of setup and 10.0 ps of hold slack), so nothing was
+sized or buffered, and the router left no violation.
+
+=========  =====  ============================================================
+Change     Cells  Which
+=========  =====  ============================================================
+Added      2      ``u_mb_ctrl.scan_empty`` and ``u_mb_ctrl.scan_single``, scan
+                  flops (``SDFHx1_ASAP7_75t_R``)
+Added      171    the cones: 74 inverters, 2 buffers and 95 other gates
+Removed    22     15 ``AO332x1``, 5 ``INVx1``, one ``AO32x1`` and one ``OR2x2``
+                  that fed only the old logic of the flags
+Resized    0
+Moved      0
+Rewired    16     ``u_mb_ctrl.cbf[0]`` to ``u_mb_ctrl.cbf[15]`` at their D
+                  pins, with their cells and places kept
+=========  =====  ============================================================
+
+The stage rerouted the 312 nets that the change touched, and the frozen
+check finds 341 nets whose wires differ from the base. The two new flops
+joined chains 5 and 6, which grow from 469 to 470 flops.
+
+=============================  ==========  ================================
+Goal                           Run 6       Specification
+=============================  ==========  ================================
+Cells added or resized         173         at most 300
+Base cells moved               0 (0%)      at most 2%
+=============================  ==========  ================================
+
+The share moved is counted over the base's 63,196 placed cells. Every item
+of the frozen check held:
+
+=================================  ===========================================
+Frozen item                        Run 6
+=================================  ===========================================
+Pins                               no change
+Pin order                          no change
+Outline                            no change
+Clock tree                         no change beyond the two new flops, which
+                                   the exceptions list
+Placement of the base's cells      no change beyond the 22 removed gates,
+                                   which the exceptions list
+Grid on V7, M8, V8 and M9          no change on each layer
+Exceptions                         each matches a change
+=================================  ===========================================
+
+The grid below M8 shares its layers with signal wires, so it is not compared
+shape by shape. The sign-off's grid check found every supply pin and shape
+fed, and the static drop is 1.46% on the worst rail, as in the base. The
+layout check holds the keep-out, the pin edges, the routing layers and the
+chains of the ECO layout to the same targets as the base's. Equivalence
+proved the ECO layout's netlist equal to the ECO synthesis, the sign-off's
+RTL check held it to the patched RTL, and the bench ran every run against
+the model with the ECO option.

@@ -30,7 +30,7 @@ DRC / router violations     0 / 0     0 / 0      none
 ==========================  ========  =========  ===================
 
 The frozen checks found no change to the pins, their order, the outline, the
-clock tree (beyond the two new flops on an existing leaf), the placement of
+clock tree (beyond the two new flops on two existing leaves), the placement of
 the base's cells, or the grid above M7. Equivalence proved the ECO layout's
 netlist equal to the ECO synthesis, and the RTL check held it to the patched
 RTL. The bench ran every run against the model with the ECO option, and the
