@@ -10,7 +10,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place equiv early test units function layout-check ci checks signoff signoff-base clean FORCE
+.PHONY: all synth floorplan place equiv early test units function layout-check ci checks signoff signoff-base drc-review clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -102,8 +102,20 @@ checks: $(BUILD)/final/imr.def
 	scripts/compare_rtl --work $(CHECKS)/compare
 
 # every level from the sources to GDS, the functional change included, then
-# the sign-off command and the project's own checks
+# the sign-off command and the project's own checks. A release run passes
+# SIGNOFF_OPTIONS="--release --record".
+SIGNOFF_OPTIONS ?=
+
 signoff: signoff-base checks eco-signoff
+
+# the rule deck on two more draws of windows, on each revision
+DRC_SEEDS ?= 2 3
+
+drc-review: $(BUILD)/final/imr.def $(BUILD)/eco/final/imr.def signoff/imr.power.toml signoff/imr_eco.frozen.toml
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/imr.toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/imr_seed$$seed || exit 1; \
+	  $(SIGNOFF) run signoff/imr_eco.toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/imr_eco_seed$$seed || exit 1; \
+	done
 
 # tests of the model and the project's scripts
 test:
