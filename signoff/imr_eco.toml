@@ -99,15 +99,15 @@ workload = "test=workload,eco"
 
 [[mutants.keep]]
 module = "mode_mapper"
-reason = "tool: in the mutant flow, a write to a variable part-select comes out of the Verilog reader as an indexed read that runs partly out of range, which the bench's simulator evaluates wrongly, so the copy without a mutant already fails the workload run; the unit bench of the mode mapper stands in"
+reason = "tool: in the mutant flow the write cand_mode[4*slot +: 4] comes back from the RTL reader as a legal part-select read of a 4-bit value at a negative base (x[$signed(-4*slot) +: 20]), which the bench's simulator (Verilator 5.046, warning SELRANGE) evaluates as if the base were 0. Every candidate after the first is stored as zero, so the copy without a mutant fails the workload run (runs/08-mutant-flow.rst). The planted faults of signoff/imr.faults.toml and the unit bench of the mode mapper stand in"
 
 [[mutants.keep]]
 module = "edge_store"
-reason = "tool: as for mode_mapper, the copy without a mutant fails the workload run because of the variable part-select writes; the edge store is checked by every run of the top-level bench"
+reason = "tool: as for mode_mapper, the writes to luma_row_next, luma_col_next and chroma_right at a variable offset come back as reads of a 32-bit value at a negative base, which the bench's simulator evaluates as if the base were 0. Every edge but the first is stored as zero, so the copy without a mutant fails the workload run (runs/08-mutant-flow.rst). The planted faults of signoff/imr.faults.toml and the index checks of make units stand in"
 
 [[mutants.keep]]
 module = "mb_ctrl"
-reason = "tool: as for mode_mapper, the copy without a mutant fails the workload run because of the variable part-select writes; the sequencer is checked by every run of the top-level bench and its slot-table assertions"
+reason = "tool: as for mode_mapper, the write modes[4*blk +: 4] comes back as a read of a 4-bit value at a negative base, which the bench's simulator evaluates as if the base were 0. The modes of blocks 1 to 15 are stored as zero, so the copy without a mutant fails the workload run (runs/08-mutant-flow.rst). The planted faults of signoff/imr.faults.toml and the index checks of make units stand in"
 
 [[goal]]
 figure = "eco_cells_changed"
