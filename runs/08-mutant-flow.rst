@@ -1,5 +1,5 @@
 Run 8: mutant flow on the sequencer, mode mapper and edge store
-==============================================================
+===============================================================
 
 The sign-off's mutant check keeps ``mode_mapper``, ``edge_store`` and
 ``mb_ctrl`` out of its draw. The check was run alone (``--only mutants``) on
