@@ -151,8 +151,9 @@ For each macroblock, with the header's ``qp`` and the offsets of the
   35, 36, 36, 37, 37, 37, 38, 38, 38, 39, 39, 39, 39);
 * ``lambda_mode = LAMBDA_MODE[qp_y]`` and ``lambda_rq = LAMBDA_RQ[qp_y]``.
 
-The tables and offsets are those in force when the macroblock's header was
-written into a source buffer (Interface chapter, Configuration fetch).
+The tables and offsets are those that the macroblock's configuration fetch
+reads, shortly after its header is written into a source buffer (Interface
+chapter, Configuration fetch).
 
 Forward transform
 -----------------

@@ -225,10 +225,66 @@ Configuration fetch
 
 When an intra header is written into a source buffer, IMR fetches, from the
 fabric domain, ``qp_y``, ``qp_c``, ``LAMBDA_MODE[qp_y]`` and ``LAMBDA_RQ[qp_y]``
-for that header's QP. The values are those in the registers at the fetch,
-which ends about 20 ``clk`` cycles after the header is taken. A write to
-``QP_OFFSET`` or a table entry that meets a fetch may be seen by it or not:
-the order is free. A macroblock starts only when its fetch has ended.
+for that header's QP. The fetch is a four-phase handshake with a two-stage
+synchronizer in each direction. The fabric side reads the registers on one
+``hclk`` edge, and the fetch ends when the answer is stored beside the header
+in the source buffer. A macroblock starts only when its fetch has ended.
+
+A header taken at the source port, unless it is dropped, is in its source
+buffer by the first later rising edge of ``clk`` at which ``src_ready`` is
+high. The table gives the longest duration of each step of a fetch that finds
+the handshake idle. Each synchronizer is counted at three cycles of its clock:
+up to one until its first edge, one where the first stage goes metastable, and
+one through the second stage.
+
+==========================================  =====================
+Step                                        Longest
+==========================================  =====================
+Request raised after the header is written  2 ``clk``
+Request synchronized                        3 ``hclk``
+QP taken, registers read                    2 ``hclk``
+Acknowledge synchronized                    3 ``clk``
+Answer taken, request lowered               1 ``clk``
+Answer held and stored                      2 ``clk``
+==========================================  =====================
+
+The registers are therefore read at most 2 ``clk`` + 5 ``hclk`` cycles after
+the header is written (14.9 ns with the specified clocks), and the answer is
+stored at most 8 ``clk`` + 5 ``hclk`` cycles after it (21.9 ns, 18 ``clk``
+cycles). The store waits while the engine reads the same source buffer, which
+adds up to 8 ``clk`` cycles (26 in all). A write to ``QP_OFFSET`` or a table
+entry that takes effect after the read bound is not seen by the fetch. One
+that meets the fetch may be seen by it or not, and the order is free.
+
+Fetches are made one at a time, in the order of the headers. A fetch for a
+macroblock that a framing error drops is completed and its answer discarded
+before the fetch of the header that replaced it. A fetch starts when the
+answer of the previous one is stored and the handshake is idle again. The
+handshake returns to idle at most 4 ``clk`` + 4 ``hclk`` cycles after the
+previous answer was taken. Outside resets, every fetch therefore finds the
+handshake idle when the intra headers are written at least 9 ``clk`` + 9
+``hclk`` cycles apart (29 ``clk`` cycles). Fetches that wait end at most
+9 ``clk`` + 9 ``hclk`` cycles apart (33.1 ns), plus the engine's 8 ``clk``
+cycles.
+
+After a core reset, the first request is raised only once the acknowledge has
+been low for 16 ``clk`` cycles, so that the answer to a fetch abandoned by the
+reset is never taken. The first request is raised 17 ``clk`` cycles after the
+later of two events, or 2 ``clk`` cycles after its header is written if that
+is later. The events are the end of the synchronized core reset and the fall
+of the acknowledge of the abandoned fetch, which is at most 4 ``clk`` + 5
+``hclk`` cycles after ``rst_n`` falls.
+
+While the fabric is in reset a fetch waits. The synchronized fabric reset ends
+at most 3 ``hclk`` cycles after ``hresetn`` rises, and the fabric side then
+keeps 7 more ``hclk`` cycles so that an acknowledge that the core is still
+taking in is not changed. A fetch that waited, or that the reset cut before
+the core took its acknowledge, reads the registers on the ninth ``hclk`` edge
+after the synchronized reset ends, at most 12 ``hclk`` cycles after
+``hresetn`` rises (30.0 ns), and its answer is stored at most 12 ``hclk`` +
+6 ``clk`` cycles after ``hresetn`` rises (37.1 ns), plus the engine's 8
+``clk`` cycles. Fetches queued behind it follow at the spacing above. A fetch
+whose acknowledge the core had taken before the reset ends as usual.
 
 Resets
 ------
@@ -257,8 +313,9 @@ asserted, in the first cycles after ``hresetn`` rises, is held with
 ``hreadyout`` low until the registers can take it, and then completes as
 usual: a write takes effect and a read returns the register. The core goes on
 with macroblocks whose fetch has ended, and a fetch waits until the fabric has
-left reset; it then returns values from the reset tables. A fetch cut by the
-fabric reset is answered again after it.
+left reset. It then returns the reset values, or those of a write that reached
+the registers before it read them. A fetch cut by the fabric reset is answered
+again after it. The times are given under Configuration fetch.
 
 Scan
 ----

@@ -12,6 +12,10 @@ module imr_tb;
   localparam int MB_CYCLES_MAX = 420;
   localparam int LOOP_CYCLES_MAX = 24;
 
+  // the specification's bound on the register read of a fetch, from its header in the source buffer
+  localparam int FETCH_READ_CLK_CYCLES = 2;
+  localparam int FETCH_READ_HCLK_CYCLES = 5;
+
   // command codes
   localparam int OP_END = 0;
   localparam int OP_WAIT_CLK = 1;
@@ -35,6 +39,8 @@ module imr_tb;
   localparam int OP_FOREIGN_WAITS = 19;
   localparam int OP_FABRIC_ASSERT = 20;
   localparam int OP_FABRIC_RELEASE = 21;
+  localparam int OP_FENCE_ARM = 22;
+  localparam int OP_FENCE = 23;
 
   // links
   localparam int LINK_SRC = 0;
@@ -311,6 +317,26 @@ module imr_tb;
     end
   end
 
+  // intra headers at the source port
+  // the link register holds one beat, so a header is in its source buffer by the
+  // first later edge at which src_ready is high
+  localparam int HEADER_MAX = 64;
+  int headers_seen = 0;
+  bit header_open = 1'b0;
+  real header_stored [HEADER_MAX];
+  bit fence_armed = 1'b0;
+  int fence_next = 0;
+
+  always @(posedge clk) begin
+    if (header_open && src_ready) begin
+      header_stored[headers_seen % HEADER_MAX] = $realtime;
+      headers_seen++;
+      header_open = 1'b0;
+    end
+    if (src_valid && src_ready && src_first && src_data[117])
+      header_open = 1'b1;
+  end
+
   // inter-edge driver
   always @(posedge clk) begin
     int index;
@@ -366,6 +392,9 @@ module imr_tb;
           fail("levels beat taken while rst_n is low");
         else if (lvl_index >= lvl_count || int'(lvl_mem[lvl_index][79:72]) != era)
           fail($sformatf("levels beat %0d is not expected (%h first %b last %b)", lvl_index, lvl_data, lvl_first, lvl_last));
+        else if (fence_armed && lvl_index > 0 && lvl_mem[lvl_index - 1][64] && lvl_data[13:2] !== lvl_mem[lvl_index][13:2])
+          fail($sformatf("levels beat %0d has qp_y %0d and qp_c %0d, expected %0d and %0d: the fetch saw a QP_OFFSET written after its read bound",
+                         lvl_index, lvl_data[7:2], lvl_data[13:8], lvl_mem[lvl_index][7:2], lvl_mem[lvl_index][13:8]));
         else if ({lvl_last, lvl_first, lvl_data} !== lvl_mem[lvl_index][65:0])
           fail($sformatf("levels beat %0d is %b %b %h, expected %b %b %h", lvl_index,
                          lvl_first, lvl_last, lvl_data, lvl_mem[lvl_index][64], lvl_mem[lvl_index][65],
@@ -580,6 +609,20 @@ module imr_tb;
       fail($sformatf("register %h read %h after the fabric reset, expected %h", address, value, data));
   endtask
 
+  // QP_OFFSET write whose data phase ends just after the read bound of the next fenced
+  // intra header's fetch, which must therefore not see it
+  task automatic fence(input logic [31:0] data);
+    real start;
+    while (!finished && headers_seen <= fence_next) @(posedge clk);
+    start = header_stored[fence_next % HEADER_MAX] + FETCH_READ_CLK_CYCLES * period_ns
+            + (FETCH_READ_HCLK_CYCLES - 1) * hclk_period_ns - 0.1;
+    if ($realtime > start)
+      fail($sformatf("the fence of intra header %0d came too late", fence_next));
+    #(start - $realtime);
+    ahb_write(12'h004, data, 3'd2);
+    fence_next++;
+  endtask
+
   // command sequencer
   bit figures = 1'b0;
 
@@ -674,6 +717,11 @@ module imr_tb;
         OP_FOREIGN_WAITS: foreign_waits = int'(a);
         OP_FABRIC_ASSERT: fabric_assert();
         OP_FABRIC_RELEASE: fabric_release(a[11:0], b);
+        OP_FENCE_ARM: begin
+          fence_armed = a[0];
+          fence_next = headers_seen;
+        end
+        OP_FENCE: fence(a);
         default: fail($sformatf("unknown command %0d", op));
       endcase
     end

@@ -34,6 +34,8 @@ TEST_MODE = 18
 FOREIGN_WAITS = 19
 FABRIC_ASSERT = 20
 FABRIC_RELEASE = 21
+FENCE_ARM = 22
+FENCE = 23
 
 SRC, IEDGE, LVL, REC = 0, 1, 2, 3
 
@@ -224,6 +226,12 @@ class Case:
         self.command(FABRIC_RELEASE, address, data)
         self.model.write_register(address, data)
         self.eco_model.write_register(address, data)
+
+    def fence(self, data):
+        """QP_OFFSET written just after the fetch of the last intra header has read it, for the next one."""
+        self.command(FENCE, data)
+        self.model.write_register(QP_OFFSET, data)
+        self.eco_model.write_register(QP_OFFSET, data)
 
     # files
 
@@ -466,6 +474,28 @@ def ahb():
         for n in range(2 * width):
             case.intra(width, qps[n % width], noisy(rng), pic_start=(n == 0))
 
+    # QP_OFFSET written just after the read bound of each fetch, which only the next header's fetch
+    # may see; the gaps leave the handshake idle at each header, and only the chroma offset
+    # changes, so that a late fetch shows first in qp_c
+    offsets = (2 | (6 << 8), 2 | ((-6 & 0x1F) << 8))
+    barrier = case.quiet()
+    case.write(QP_OFFSET, offsets[0])
+    case.command(FENCE_ARM, 1)
+    # rebuilt samples held back, so that the levels header shows a late fetch first
+    rec_start = len(case.rec)
+    case.command(HOLD, REC, 1)
+    case.release(barrier)
+    for n in range(20):
+        if n == 5:
+            barrier = case.stop()
+            case.command(WAIT_OUTPUT, len(case.lvl), rec_start, len(case.lvl_eco))
+            case.command(HOLD, REC, 0)
+            case.release(barrier)
+        case.intra(5, rng.randint(18, 40), mixed(rng), pic_start=(n == 0), gap=rng.choice((6, 9, 15, 40, 300)))
+        case.fence(offsets[(n + 1) % 2])
+    case.wait_output()
+    case.command(FENCE_ARM, 0)
+
     # status after the stream
     case.wait_output()
     case.command(WAIT_HCLK, 20)
@@ -608,6 +638,10 @@ def core_reset():
             case.inter(width)
         else:
             case.intra(width, rng.randint(20, 34), mixed(rng), pic_start=(n == 0))
+    # the rest of the cut burst is discarded without an inter-edge framing error
+    case.wait_output()
+    case.command(WAIT_HCLK, 20)
+    case.status(0)
 
     # reset at points of the configuration fetch of a header just taken
     for delay, cycles in ((0, 2), (3, 9), (7, 2), (11, 3), (15, 2), (19, 4), (23, 2)):
@@ -631,6 +665,26 @@ def fabric_reset():
     case = Case("fabric_reset", 8)
     rng = case.rng
     width = 4
+
+    # an answer held while the engine reads its source buffer, as the next header is taken into
+    # the other buffer; the fetches queued behind a fabric reset bring the answer after its
+    # macroblock is complete, and the delays place it in a burst of engine reads
+    # the case depends on the phase of the two clocks, so it stays at the start of the run
+    for delay in (3, 7, 14):
+        barrier = case.quiet()
+        case.fabric_assert()
+        case.release(barrier)
+        for n in range(5):
+            case.intra(width, 30 + n, noisy(rng), pic_start=(n == 0))
+        barrier = case.stop()
+        case.command(WAIT_BARRIER, barrier)
+        case.wait(delay)
+        case.fabric_release(lambda_mode_address(51), 0x0780 + delay)
+        case.wait(89)
+        case.release(barrier)
+        case.intra(width, 40, mixed(rng))
+
+    # a picture on written table entries
     barrier = case.quiet()
     case.write(lambda_mode_address(30), 3)
     case.write(lambda_rq_address(30), 900)
