@@ -76,10 +76,22 @@ cells, since the chip's own drivers replace them. The two parasitics files
 are the same, because the kit has one set of extraction rules for both
 corners.
 
-The constraint views are plain SDC that stands alone. The reference pins of
-the port budgets are resolved from the routed database when the views are
-written, and no other file is sourced. ``make views-check`` loads every view
-in a fresh timing session.
+The constraint views are plain SDC that stands alone, with propagated clocks.
+The port budgets count from a reference register, the one nearest the mean
+clock arrival at both corners, which is found on the routed netlist and its
+parasitics when the views are written. No other file is sourced.
+``make views-check`` (with ``REVISION=eco`` for the ECO revision) loads every
+view in fresh timer sessions that hold only the views and the kit. It links
+the netlist, applies each mode's constraints without a warning, annotates
+every loaded net from the parasitics, and links the abstract and the timing
+views as a cell of a small top.
+
+The parasitics views come from the layout flow's extraction. The sign-off
+extracts the layout again with its own via resistances, so the views time
+the block a few ps apart from the sign-off. In mode func, the view check of
+the base reads 19.3 ps of setup slack at SS and 8.1 ps of hold slack at FF,
+where the sign-off of run 5 reads 25.5 ps and 7.0 ps. The hold figures of the
+Hold section are the sign-off's.
 
 Clocks and resets
 -----------------

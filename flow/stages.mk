@@ -1,6 +1,6 @@
 ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/imr/base
 
-.PHONY: cts route final views signoff power-sources clock-report
+.PHONY: cts route final views views-check worst-paths signoff power-sources clock-report
 
 # clock tree, with the repair that waits for it
 CTS_INPUTS := $(BUILD)/place/imr.def $(FUNC_SDC) flow/config.mk flow/backend.mk flow/cts.tcl
@@ -75,8 +75,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(word 1,$(subst :, ,
 VIEW_FILES = $(VIEWS)/imr.gds $(VIEWS)/imr.lef $(VIEWS)/imr.v $(VIEWS)/imr_SS.lib $(VIEWS)/imr_FF.lib \
   $(VIEWS)/imr_SS.spef $(VIEWS)/imr_FF.spef $(VIEWS)/imr_func.sdc $(VIEWS)/imr_shift.sdc
 
-$(VIEWS)/imr.lef: $(VIEWS)/imr_SS.lib
-	cp $(VIEW_WORK)_slow/imr.lef $@
+# The abstract writer obstructs the whole outline on every layer in use, so
+# the monitor keep-out is cut out of the device and M1 to M4 obstructions.
+$(VIEWS)/imr.lef: $(VIEWS)/imr_SS.lib scripts/lef_keepout.py
+	$(PYTHON) scripts/lef_keepout.py $(VIEW_WORK)_slow/imr.lef $(VIEW_FINAL)/imr.def $@
 
 $(VIEWS)/imr.gds $(VIEWS)/imr.v: $(VIEWS)/imr.%: $(VIEW_FINAL)/imr.def
 	mkdir -p $(VIEWS)
@@ -86,11 +88,47 @@ $(VIEWS)/imr_SS.spef $(VIEWS)/imr_FF.spef: $(VIEW_FINAL)/imr.def
 	mkdir -p $(VIEWS)
 	cp $(VIEW_FINAL)/imr.spef $@
 
-$(VIEWS)/imr_%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS)
-	cp $< $@
+# The constraints of each mode, made plain for a timer without the sign-off
+# helper. The port budgets' reference registers are those that the helper
+# picks on the routed netlist and its SPEF, at both corners together.
+VIEW_SCRATCH = $(BUILD)/views/$(REVISION).work
+VIEW_MEMORIES := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+VIEW_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach m,$(VIEW_MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
+VIEW_SLOW_LIBS := $(SYNTH_CELL_LIBS)
+VIEW_FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_CELL_LIBS))
+VIEW_MACRO_LIBS := $(foreach m,$(VIEW_MEMORIES),$(LIBERTY)/$(m).lib)
+
+$(VIEW_SCRATCH)/reference_%.txt: constraints/%.sdc $(VIEWS)/imr.v $(VIEWS)/imr_SS.spef flow/view_reference.tcl
+	mkdir -p $(VIEW_SCRATCH)
+	SCAN_ENABLE_FREE=0 VIEW_LEFS='$(VIEW_KIT_LEFS)' VIEW_SLOW_LIBS='$(VIEW_SLOW_LIBS)' \
+	  VIEW_FAST_LIBS='$(VIEW_FAST_LIBS)' VIEW_MACRO_LIBS='$(VIEW_MACRO_LIBS)' \
+	  VIEW_NETLIST=$(VIEWS)/imr.v VIEW_SPEF=$(VIEWS)/imr_SS.spef VIEW_SDC=$< VIEW_REFERENCE=$@.new \
+	  $(OPENROAD) -exit -no_splash flow/view_reference.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	mv $@.new $@
+
+.PRECIOUS: $(VIEW_SCRATCH)/reference_%.txt
+
+$(VIEWS)/imr_%.sdc: constraints/%.sdc $(VIEW_SCRATCH)/reference_%.txt scripts/view_sdc.tcl
+	SCAN_ENABLE_FREE=0 tclsh scripts/view_sdc.tcl $< $(VIEW_SCRATCH)/reference_$*.txt $@
 
 views: $(VIEW_FILES)
+
+# each view read back in fresh sessions of the timer, with the kit alone
+views-check:
+	$(PYTHON) scripts/check_views.py $(VIEWS) --work $(VIEW_SCRATCH)/check --openroad $(OPENROAD) \
+	  --kit-lefs '$(VIEW_KIT_LEFS)' --slow-libs '$(VIEW_SLOW_LIBS)' --fast-libs '$(VIEW_FAST_LIBS)' \
+	  --macro-libs '$(VIEW_MACRO_LIBS)' --jobs 2
+
+# worst paths of the routed block in mode func, setup at SS and hold at FF
+WORST_SIGNOFF = $(BUILD)/signoff/$(if $(filter eco,$(REVISION)),imr_eco,imr)
+
+worst-paths: $(VIEW_FINAL)/imr.def
+	$(PYTHON) scripts/worst_paths.py --netlist $(VIEW_FINAL)/imr.v --flow-spef $(VIEW_FINAL)/imr.spef \
+	  --signoff $(WORST_SIGNOFF) --sdc $(FUNC_SDC) --work $(BUILD)/worst_paths/$(REVISION) --openroad $(OPENROAD) \
+	  --lefs '$(VIEW_KIT_LEFS)' --slow-libs '$(VIEW_SLOW_LIBS)' --fast-libs '$(VIEW_FAST_LIBS)' \
+	  --macro-libs '$(VIEW_MACRO_LIBS)'
 
 # supply feed points of the bump array, committed for the sign-off run
 signoff/imr.power.toml: $(BUILD)/final/imr.def scripts/power_sources.py
@@ -107,4 +145,4 @@ clock-report: $(BUILD)/final/imr.def
 # sign-off of the routed block
 signoff-base: $(BUILD)/final/imr.def signoff/imr.power.toml
 	$(clock_report)
-	$(SIGNOFF) run signoff/imr.toml -D build=$(BUILD) --out $(BUILD)/signoff/imr
+	$(SIGNOFF) run signoff/imr.toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/imr
