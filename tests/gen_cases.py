@@ -397,6 +397,16 @@ def ahb():
     case.read(lambda_rq_address(2), 0xEF00)
     case.read(0x003, 0x494D5201)
 
+    # every table entry takes a write of its own, then gets its value back
+    entries = [address(qp) for qp in range(52) for address in (lambda_mode_address, lambda_rq_address)]
+    kept = [case.model.read_register(entry) for entry in entries]
+    for number, entry in enumerate(entries):
+        case.write(entry, 0x8000 | number)
+    for entry in entries:
+        case.read(entry)
+    for entry, value in zip(entries, kept):
+        case.write(entry, value)
+
     # outside the map
     for address in (0x010, 0x0FC, 0x1D0, 0x1FC, 0x2D0, 0x300, 0x7FC, 0xFFC):
         case.command(AHB_READ_ERROR, address)
