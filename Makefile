@@ -10,7 +10,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place equiv early test units function layout-check ci checks signoff signoff-base drc-review clean FORCE
+.PHONY: all synth floorplan place equiv early test units function layout-check ci checks signoff signoff-base release drc-review clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -107,6 +107,17 @@ checks: $(BUILD)/final/imr.def
 SIGNOFF_OPTIONS ?=
 
 signoff: signoff-base checks eco-signoff
+
+# the release run: both revisions to GDS, signed off at the release bars with
+# their figures recorded, then the hand-off views of each, read back
+release:
+	$(MAKE) signoff SIGNOFF_OPTIONS="--release --record"
+	$(MAKE) views
+	$(MAKE) views-check
+	$(MAKE) worst-paths
+	$(MAKE) views REVISION=eco
+	$(MAKE) views-check REVISION=eco
+	$(MAKE) worst-paths REVISION=eco
 
 # the rule deck on two more draws of windows, on each revision
 DRC_SEEDS ?= 2 3
