@@ -23,4 +23,5 @@ No.  Commit   Stage      WNS     TNS      Hold   Overflow  DRC  Area (um2)  Reco
 8    35b11cf  ECO        +23.8   0        +6.7   -         0    18272       ``06``
 9    ed4af57  RTL check  -       -        -      -         -    -           ``07``
 10   66eeca2  mutants    -       -        -      -         -    -           ``08``
+11   5383955  function   -       -        -      -         -    -           ``09``
 ===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
