@@ -119,13 +119,19 @@ release:
 	$(MAKE) views-check REVISION=eco
 	$(MAKE) worst-paths REVISION=eco
 
-# the rule deck on two more draws of windows, on each revision
+# the rule deck on two more draws of windows, on each revision, after the
+# whole sign-off, and the windows covered in all (384 on the die)
 DRC_SEEDS ?= 2 3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 drc-review: $(BUILD)/final/imr.def $(BUILD)/eco/final/imr.def signoff/imr.power.toml signoff/imr_eco.frozen.toml
 	for seed in $(DRC_SEEDS); do \
 	  $(SIGNOFF) run signoff/imr.toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/imr_seed$$seed || exit 1; \
 	  $(SIGNOFF) run signoff/imr_eco.toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/imr_eco_seed$$seed || exit 1; \
+	done
+	for name in imr imr_eco; do \
+	  $(KLAYOUT_PYTHON) scripts/drc_windows.py 233.28 24 $(BUILD)/signoff/$$name/drc \
+	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc/$${name}_seed$(seed)/drc) || exit 1; \
 	done
 
 # tests of the model and the project's scripts
