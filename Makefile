@@ -102,16 +102,17 @@ checks: $(BUILD)/final/imr.def
 	scripts/compare_rtl --work $(CHECKS)/compare
 
 # every level from the sources to GDS, the functional change included, then
-# the sign-off command and the project's own checks. A release run passes
-# SIGNOFF_OPTIONS="--release --record".
+# the sign-off command and the project's own checks. SIGNOFF_OPTIONS=--record
+# renews runs/signoff.csv, which a release run then compares with.
 SIGNOFF_OPTIONS ?=
 
 signoff: signoff-base checks eco-signoff
 
-# the release run: both revisions to GDS, signed off at the release bars with
-# their figures recorded, then the hand-off views of each, read back
+# the release run: both revisions to GDS and signed off at the release bars,
+# with their figures compared with the record, then the hand-off views of
+# each, read back
 release:
-	$(MAKE) signoff SIGNOFF_OPTIONS="--release --record"
+	$(MAKE) signoff SIGNOFF_OPTIONS=--release
 	$(MAKE) views
 	$(MAKE) views-check
 	$(MAKE) worst-paths
