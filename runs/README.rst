@@ -6,22 +6,23 @@ Each row is a run that decided something. Timing is at SS with maximum RC,
 ``clk``. Area is the standard-cell and macro area. Overflow is the global
 router's count of tracks over the adjusted capacity (none over the real one),
 and DRC counts router and rule-deck violations. A dash means that the stage
-did not produce the figure. The record of each run is the ``.rst`` file of
-its number, and ``signoff.csv`` holds the figures of the last whole sign-off
-run, written by the sign-off command.
+did not produce the figure. A run is named by its record, the ``.rst`` file
+of its number, and a run that compared two settings has a row for each.
+``signoff.csv`` holds the figures of the last recorded sign-off run, written
+by the sign-off command.
 
 ===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
-No.  Commit   Stage      WNS     TNS      Hold   Overflow  DRC  Area (um2)  Record
+Run  Commit   Stage      WNS     TNS      Hold   Overflow  DRC  Area (um2)  Record
 ===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
 1    3598648  synthesis  -       -        -      -         -    -           ``01``
 2    effbaba  placement  -109.9  -8727.8  -      -         -    -           ``02``
-3    effbaba  placement  -25.9   -79.6    -8.9   -         -    17979       ``02``
-4    b514dfd  route      +11.2   0        +11.2  11        0    18328       ``03``
-5    677002f  route      +16.0   0        +7.4   11        0    18323       ``03``
-6    b1a58f9  sign-off   +20.8   0        +7.4   -         0    18221       ``04``
-7    66eeca2  sign-off   +25.5   0        +7.0   -         0    18261       ``05``
-8    35b11cf  ECO        +23.8   0        +6.7   -         0    18272       ``06``
-9    ed4af57  RTL check  -       -        -      -         -    -           ``07``
-10   66eeca2  mutants    -       -        -      -         -    -           ``08``
-11   5383955  function   -       -        -      -         -    -           ``09``
+2    effbaba  placement  -25.9   -79.6    -8.9   -         -    17979       ``02``
+3    b514dfd  route      +11.2   0        +11.2  11        0    18328       ``03``
+3    677002f  route      +16.0   0        +7.4   11        0    18323       ``03``
+4    b1a58f9  sign-off   +20.8   0        +7.4   -         0    18221       ``04``
+5    66eeca2  sign-off   +25.5   0        +7.0   -         0    18261       ``05``
+6    35b11cf  ECO        +23.8   0        +6.7   -         0    18272       ``06``
+7    ed4af57  RTL check  -       -        -      -         -    -           ``07``
+8    66eeca2  mutants    -       -        -      -         -    -           ``08``
+9    5383955  function   -       -        -      -         -    -           ``09``
 ===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
