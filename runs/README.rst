@@ -25,4 +25,6 @@ Run  Commit   Stage      WNS     TNS      Hold   Overflow  DRC  Area (um2)  Reco
 7    ed4af57  RTL check  -       -        -      -         -    -           ``07``
 8    66eeca2  mutants    -       -        -      -         -    -           ``08``
 9    5383955  function   -       -        -      -         -    -           ``09``
+10   aefe4f8  sign-off   +25.5   0        +7.0   -         0    18261       ``10``
+10   aefe4f8  ECO        +23.8   0        +6.7   -         0    18272       ``10``
 ===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
