@@ -6,8 +6,8 @@ instances. Two revisions are delivered until picture-quality approval
 chooses between them: the base and the ECO revision of the Functional ECO
 notes. They share the outline, pins, macros, keep-out, grid and clock tree.
 This chapter lists what the chip receives and what it must provide. Figures
-come from the last whole sign-off runs, run 5 for the base and run 6 for the
-ECO revision.
+come from run 11, the release run, which signed off both revisions from a
+fresh clone. Its layouts equal those of runs 5 and 6, and so do its figures.
 
 Building
 --------
@@ -90,7 +90,7 @@ The parasitics views come from the layout flow's extraction. The sign-off
 extracts the layout again with its own via resistances, so the views time
 the block a few ps apart from the sign-off. In mode func, the view check of
 the base reads 19.3 ps of setup slack at SS and 8.1 ps of hold slack at FF,
-where the sign-off of run 5 reads 25.5 ps and 7.0 ps. The hold figures of the
+where the sign-off of run 11 reads 25.5 ps and 7.0 ps. The hold figures of the
 Hold section are the sign-off's.
 
 Clocks and resets
@@ -104,7 +104,7 @@ asserted asynchronously, and the block synchronizes their release. In scan
 shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 The chip balances its clock tree against the block's insertion delay, which
-the project's clock report gives for the base in run 5. It is taken from the
+the project's clock report gives for the base in run 11. It is taken from the
 clock pin to each register clock pin, midway between early and late arrival,
 and the spread between the earliest and the latest register is the skew. The
 last column is the largest distance of a memory's clock pin from the mean,
@@ -122,15 +122,15 @@ FF      hclk   1,786  110.9     112.8      119.2     8.4          none
 The insertion delay grows by 103 ps on ``clk`` and 81 ps on ``hclk`` from FF
 to SS, so the chip's tree must be balanced at both corners. The port budgets
 are counted from the mean arrival at the port registers, which the sign-off
-of run 5 puts within 1 ps of the means above.
+of run 11 puts within 1 ps of the means above.
 
-No clock report was made of the ECO revision. Its sign-off (run 6) found the
+No clock report is made of the ECO revision. Its sign-off (run 11) finds the
 clock tree unchanged apart from the two flops that the change adds, which
 its frozen check lists as the only allowed changes. They hang on two
 existing leaves of the sequencer's clock gate, which brings ``clk`` to 7,500
-sinks. The table therefore stands for the ECO revision as well, and run 6's
+sinks. The table therefore stands for the ECO revision as well, and its
 mean arrivals on ``clk``, as the sign-off measures them, are within 0.2 ps
-of run 5's.
+of the base's.
 
 Port budgets
 ------------
@@ -148,8 +148,8 @@ Hold
 ----
 
 The worst hold slack of the block is found at FF, and it is the same in
-both modes. Between registers it is 10.5 ps in the base (run 5) and 10.4 ps
-in the ECO revision (run 6). At the ports it is taken against the minimum
+both modes. Between registers it is 10.5 ps in the base and 10.4 ps in the
+ECO revision (run 11). At the ports it is taken against the minimum
 delay of 0 ps, with the 8 ps hold uncertainty and 5% OCV of the sign-off.
 
 ============================  =====================  =====================
@@ -239,14 +239,14 @@ The ``VSS`` pads of the south and north rows lie partly off the die. The chip
 must place each instance so that its bumps fall on these points, or repeat
 the analysis with its own.
 
-The drop is static, from the power of the workload run at TT (59.94 mW in
-run 5 and 59.95 mW in run 6). The specification's limit of 2% per rail
-covers the block, the chip's grid and the package together, since their
-drops add. The chip's grid and package must therefore keep within what the
+The drop is static, from the power of the workload run at TT (59.94 mW for
+the base and 59.95 mW for the ECO revision in run 11). The specification's
+limit of 2% per rail covers the block, the chip's grid and the package
+together, since their drops add. The chip's grid and package must therefore keep within what the
 block leaves at each instance.
 
 =======  ===============  ===============  ===========================
-Net      Drop, run 5      Drop, run 6      Left of the 2% for the chip
+Net      Drop, base       Drop, ECO        Left of the 2% for the chip
 =======  ===============  ===============  ===========================
 ``VDD``  1.27% (8.86 mV)  1.27% (8.86 mV)  0.73%
 ``VSS``  1.46% (10.2 mV)  1.46% (10.2 mV)  0.54%

@@ -131,7 +131,9 @@ Result
 Run 6 made the change on the routed base of run 5 (commit 66eeca2) with the
 ECO stage of commit 35b11cf, and its sign-off passed. The timing on the
 global routes met (9.9 ps of setup and 10.0 ps of hold slack), so nothing was
-sized or buffered, and the router left no violation.
+sized or buffered, and the router left no violation. The release run
+(run 11) made the change again from a fresh clone and got the same layout
+and the same figures, at the release bars.
 
 =========  =====  ============================================================
 Change     Cells  Which

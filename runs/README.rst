@@ -27,4 +27,6 @@ Run  Commit   Stage      WNS     TNS      Hold   Overflow  DRC  Area (um2)  Reco
 9    5383955  function   -       -        -      -         -    -           ``09``
 10   aefe4f8  sign-off   +25.5   0        +7.0   -         0    18261       ``10``
 10   aefe4f8  ECO        +23.8   0        +6.7   -         0    18272       ``10``
+11   e85d2ad  release    +25.5   0        +7.0   -         0    18261       ``11``
+11   e85d2ad  ECO        +23.8   0        +6.7   -         0    18272       ``11``
 ===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
