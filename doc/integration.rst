@@ -272,5 +272,7 @@ estimates:
   two-port memory, 21 mW in all. The activity comes from a simulation
   without cell delays, so glitch power is left out.
 
-The rule deck ran on 77 of the die's 384 windows in both runs, so the chip's
-own DRC of its merged layout must cover the block in full.
+The rule deck draws 77 of the die's 384 windows in a run. Over three draws
+it has checked 154 windows of the base and 153 of the ECO revision (run 10),
+with no violation, so the chip's own DRC of its merged layout must cover the
+block in full.
