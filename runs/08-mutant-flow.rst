@@ -55,10 +55,10 @@ zero. The same construct appears at ``edge_store`` lines 240, 241 and 297
 and ``mb_ctrl`` line 753, and these are the only lines that Verilator flags
 in the three bench builds.
 
-==========================  ==============  ================  =========
-Module, RTL against the     Verilator       Icarus Verilog    Poppy
-written-back copy
-==========================  ==============  ================  =========
+==========================  ==============  ================  ==========
+Module, RTL against the     Verilator       Icarus Verilog    Project's
+written-back copy                                             simulator
+==========================  ==============  ================  ==========
 ``mode_mapper``, every      229,376 of      0                 0
 input (262,144)             262,144 differ
 five-line reproduction      60 of 128       0                 0
@@ -67,7 +67,7 @@ five-line reproduction      60 of 128       0                 0
 random cycles               differ
 ``mb_ctrl``, 20,000         20,134 samples  0                 not run
 random cycles               differ
-==========================  ==============  ================  =========
+==========================  ==============  ================  ==========
 
 With only the negative-base reads rewritten as shifts, Verilator gave no
 difference on any of the three modules. The whole mutant bench was not rerun
