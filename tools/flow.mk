@@ -36,6 +36,10 @@ synth_command = SYNTH_THREADS=$(NUM_CORES) \
   SYNTH_NETLIST=$(3)/imr.v \
   $(GATESYN) --run-record $(3)/record.json tools/synth.tcl > $(3)/synth.log 2>&1
 
+# laypnr's hold repair also pads endpoints that already meet the margin, which
+# more than doubled the hold cells; the flow's hold repair passes this.
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # layout: the stock flow scripts, run by laypnr; synthesis stays outside them
 ORFS_WORK = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/imr/base
@@ -54,6 +58,12 @@ place_check = for mode in func shift; do \
     CHECK_LIBS='$(CHECK_LIBS)' CHECK_DB=$(ORFS_RESULTS)/3_place.odb CHECK_SDC=constraints/$$mode.sdc \
     $(LAYPNR) -exit -no_splash flow/check_place.tcl > $(1)/checks_$$mode.log 2>&1 || exit 1; \
   done
+
+# leakage recovery on the routed database, in laypnr
+recover_command = RECOVER_DB=$(1) RECOVER_OUT=$(2) RECOVER_REPORT_DIR=$(3) RECOVER_SDC=$(FUNC_SDC) \
+  RECOVER_SLOW_LIBS='$(CHECK_LIBS)' RECOVER_FAST_LIBS='$(subst _SS_,_FF_,$(CHECK_LIBS))' \
+  RECOVER_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RECOVER_MIN_SLACK=0.030 RECOVER_FLOOR=0.020 \
+  $(LAYPNR) -exit -no_splash flow/vt_recover.tcl > $(3)/vt_recover.log 2>&1
 
 # pictures, in openroad from DEF
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
