@@ -37,7 +37,8 @@ synth: $(BUILD)/synth/imr.v
 # floorplan: outline, macros, pins, keep-out, taps and power grid
 FLOORPLAN_INPUTS := $(BUILD)/synth/imr.v $(FUNC_SDC) flow/config.mk flow/floorplan.py \
   flow/plan.tcl flow/pins.tcl flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl \
-  flow/rows.tcl flow/pdn.tcl flow/floorplan_report.tcl $(wildcard flow/scan_swap.tcl) tools/flow.mk
+  flow/rows.tcl flow/pdn.tcl flow/floorplan_report.tcl $(wildcard flow/scan_swap.tcl) \
+  $(wildcard flow/clock_gates.tcl) tools/flow.mk
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/imr.v FORCE
 	$(call inputs_changed,$@,$(FLOORPLAN_INPUTS))

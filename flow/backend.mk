@@ -1,5 +1,5 @@
 # clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT)/flow/cts.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/cts.tcl
 export CTS_REPORT_DIR = $(BUILD)/cts
@@ -9,8 +9,24 @@ export CTS_REPORT_DIR = $(BUILD)/cts
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(PROJECT)/constraints/func.sdc
 
-# hold margin of the repairs after the tree and at global route, in ps
-export HOLD_SLACK_MARGIN = 10
+# Setup is repaired with this much in hand, in ps, for the hold cells and the
+# leakage recovery that follow routing.
+export SETUP_SLACK_MARGIN = 8
+
+# Hold is repaired once, on the global routes, with the kit's hold buffers.
+# The margin covers the spread between the hold slack there and after
+# extraction (runs/12-recovery.rst), in ps.
+export SKIP_INCREMENTAL_REPAIR = 1
+export HOLD_SLACK_MARGIN = 5
+# Hold cells may not take a path's setup slack below this, in ps, so that the
+# leakage recovery keeps the sign-off's 20 ps floor at SS.
+export HOLD_SETUP_FLOOR = 20
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# After routing, hold is mended on the extracted wires where an endpoint still
+# misses this margin, which covers the spread between the flow's extraction
+# and the sign-off's (runs/12-recovery.rst), in ps.
+export MEND_HOLD_MARGIN = 9
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route.tcl

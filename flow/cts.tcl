@@ -99,6 +99,7 @@ foreach entry $::macro_clock_pins {
 }
 set dbu [$block getDbUnitsPerMicron]
 set index 0
+set macro_feeds {}
 dict for {key pin_names} $macro_pins {
   lassign $key inst_name net_name
   set inst [$block findInst $inst_name]
@@ -118,6 +119,7 @@ dict for {key pin_names} $macro_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set feed [[$buffer findITerm A] getNet]
+      set nearest_leaf $leaf
       set master [[$buffer getMaster] getName]
       set best_distance $distance
     }
@@ -141,15 +143,100 @@ dict for {key pin_names} $macro_pins {
   insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
     -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index
   puts "macro $inst_name: [join $pin_names] fed from [$feed getName] by macro_clock_buffer_$index"
+  lappend macro_feeds [list $inst_name [lindex $pin_names 0] [$nearest_leaf getName]]
   incr index
 }
 
-# timing with the tree, port budgets now counted from the mean register arrival
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# The macro's own buffer and wire come on top of a leaf's delay, so a macro fed
+# beside a leaf was clocked up to 70 ps after the registers that write it, and
+# every memory input paid for that in hold buffers. Each feed climbs the tree
+# for as long as that brings the macro's clock nearer to theirs, but never
+# more than 10 ps ahead of them.
+set early_limit 10.0
+estimate_parasitics -placement
+set clock_arrivals [dict create]
+foreach pin [get_pins -quiet */CLK] {
+  if {[get_property $pin is_register_clock]} {
+    foreach clock [get_property $pin clocks] {
+      dict lappend clock_arrivals [get_property $clock name] [clock_arrival $pin]
+    }
+  }
+}
+foreach entry $macro_feeds {
+  lassign $entry inst_name pin_name leaf_name
+  set macro_pin [get_pins $inst_name/$pin_name]
+  set buffer [driver [[[$block findInst $inst_name] findITerm $pin_name] getNet]]
+  set inputs {}
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend inputs [get_pins $inst_name/[[$iterm getMTerm] getName]]
+    }
+  }
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_register_clock]} {
+      lappend arrivals [clock_arrival $start]
+    }
+  }
+  if {![llength $arrivals]} {
+    foreach iterm [[$block findNet $leaf_name] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend arrivals [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+  }
+  set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # Input ports are timed from the mean arrival of all the clock's registers,
+  # so the macro does not climb ahead of that either.
+  set clock_name [get_property [lindex [get_property $macro_pin clocks] 0] name]
+  set port_reference [expr {[tcl::mathop::+ {*}[dict get $clock_arrivals $clock_name]] /
+    [llength [dict get $clock_arrivals $clock_name]]}]
+  set floor [expr {min($reference, $port_reference) - $early_limit}]
+  set late [expr {[clock_arrival $macro_pin] - $reference}]
+  set first $late
+  set climbed 0
+  while {1} {
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set above [driver $feed]
+    if {$above eq "NULL" || ![string match BUF* [[$above getMaster] getName]]} {
+      break
+    }
+    $input disconnect
+    $input connect [[$above findITerm A] getNet]
+    estimate_parasitics -placement
+    set later [expr {[clock_arrival $macro_pin] - $reference}]
+    if {abs($later) >= abs($late) || [clock_arrival $macro_pin] < $floor} {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set late $later
+    incr climbed
+  }
+  puts "macro $inst_name: clock [format %.1f $first] ps after the [llength $arrivals] registers that feed it, [format %.1f $late] ps $climbed levels up"
+}
+
+# scan chains stitched again along the tree's leaves
+set scan_reorder $::env(PROJECT_FLOW)/scan_reorder.tcl
+if {[file exists $scan_reorder]} {
+  source $scan_reorder
+}
+
+# setup with the tree, port budgets now counted from the mean register arrival.
+# Hold waits for the global routes, so no hold margin is passed here.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

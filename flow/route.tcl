@@ -13,6 +13,27 @@ if {![grt::have_routes]} {
   return
 }
 
+# Repair on the global routes, in place of the flow's own. Setup goes first.
+# Hold follows alone, with the hold buffers that the flow's cell list bars
+# everywhere else, and only at endpoints that miss the margin. A second round
+# mends what the routes of the first one changed.
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+foreach round {1 2} {
+  repair_timing -hold -setup_margin $::env(HOLD_SETUP_FLOOR) -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set_dont_use $::env(HOLD_BUFFER_CELLS)
+
 # ASAP7's technology LEF has no antenna rules, so the flow's repair after global
 # and detailed routing finds nothing. The check is kept for the record.
 set report $::env(ROUTE_REPORT_DIR)

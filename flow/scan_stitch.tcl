@@ -75,35 +75,39 @@ proc scan_buffered_input { net } {
   }
 }
 
-# scan flops by clock domain
-set flops_by_domain [dict create]
-set domain_of_net [dict create]
-set domain_of_flop [dict create]
-set placed 0
-foreach inst [$block getInsts] {
-  if { ![string match "SDFH*" [[$inst getMaster] getName]] } {
-    continue
+# scan flops by clock domain, as a list of two dicts: the flops of each
+# domain, and the domain of each flop by name
+proc scan_domains { block chain_plan caller } {
+  set flops_by_domain [dict create]
+  set domain_of_net [dict create]
+  set domain_of_flop [dict create]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if { ![string match "SDFH*" [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if { $clock_net == "NULL" } {
+      error "$caller: [$inst getName] has no clock"
+    }
+    set clock_name [$clock_net getName]
+    if { ![dict exists $domain_of_net $clock_name] } {
+      dict set domain_of_net $clock_name [scan_trace_back $clock_net 1]
+    }
+    set domain [dict get $domain_of_net $clock_name]
+    if { ![dict exists $chain_plan $domain] } {
+      error "$caller: [$inst getName] is clocked from '$domain', which has no chains"
+    }
+    dict lappend flops_by_domain $domain $inst
+    dict set domain_of_flop [$inst getName] $domain
+    if { [$inst isPlaced] } {
+      incr placed
+    }
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if { $clock_net == "NULL" } {
-    error "scan_stitch: [$inst getName] has no clock"
+  if { $placed == 0 } {
+    error "$caller: no scan flop is placed yet"
   }
-  set clock_name [$clock_net getName]
-  if { ![dict exists $domain_of_net $clock_name] } {
-    dict set domain_of_net $clock_name [scan_trace_back $clock_net 1]
-  }
-  set domain [dict get $domain_of_net $clock_name]
-  if { ![dict exists $chain_plan $domain] } {
-    error "scan_stitch: [$inst getName] is clocked from '$domain', which has no chains"
-  }
-  dict lappend flops_by_domain $domain $inst
-  dict set domain_of_flop [$inst getName] $domain
-  if { [$inst isPlaced] } {
-    incr placed
-  }
-}
-if { $placed == 0 } {
-  error "scan_stitch: no scan flop is placed yet"
+  return [list $flops_by_domain $domain_of_flop]
 }
 
 # a flop whose data comes through a few gates from a flop of the other
@@ -151,6 +155,40 @@ proc scan_first_stage { inst domain_of_flop name_pattern } {
   return 0
 }
 
+# a chain that would end on a first stage swaps it with the latest flop
+# before it that is not one
+proc scan_clear_end { members domain_of_flop name_pattern caller chain } {
+  set last [expr { [llength $members] - 1 }]
+  if { ![scan_first_stage [lindex $members $last] $domain_of_flop $name_pattern] } {
+    return $members
+  }
+  for { set other [expr { $last - 1 }] } { $other >= 0 } { incr other -1 } {
+    if { ![scan_first_stage [lindex $members $other] $domain_of_flop $name_pattern] } {
+      set stage [lindex $members $last]
+      lset members $last [lindex $members $other]
+      lset members $other $stage
+      return $members
+    }
+  }
+  error "$caller: chain $chain holds only first synchronizer stages"
+}
+
+proc scan_report_dir {} {
+  foreach variable {SCAN_REPORT_DIR REPORTS_DIR} {
+    if { [info exists ::env($variable)] && $::env($variable) != "" } {
+      return $::env($variable)
+    }
+  }
+  return [pwd]
+}
+
+# the restitch after the clock tree sources this file for the procs above
+if { [info exists scan_procs_only] } {
+  return
+}
+
+lassign [scan_domains $block $chain_plan scan_stitch] flops_by_domain domain_of_flop
+
 set first_stages 0
 dict for {name domain} $domain_of_flop {
   if { [scan_first_stage [$block findInst $name] $domain_of_flop $first_stage_name] } {
@@ -158,13 +196,7 @@ dict for {name domain} $domain_of_flop {
   }
 }
 
-set report_dir [pwd]
-foreach variable {SCAN_REPORT_DIR REPORTS_DIR} {
-  if { [info exists ::env($variable)] && $::env($variable) != "" } {
-    set report_dir $::env($variable)
-    break
-  }
-}
+set report_dir [scan_report_dir]
 set report [open $report_dir/scan_chains.tsv w]
 puts $report "chain\tdomain\tlength\tfirst\tlast"
 set order_report [open $report_dir/scan_chains_order.tsv w]
@@ -267,21 +299,7 @@ dict for {domain chain_range} $chain_plan {
       error "scan_stitch: chain $chain on $domain would be empty"
     }
 
-    # move a first synchronizer stage away from the end
-    set last [expr { $length - 1 }]
-    if { [scan_first_stage [lindex $members $last] $domain_of_flop $first_stage_name] } {
-      for { set other [expr { $last - 1 }] } { $other >= 0 } { incr other -1 } {
-        if { ![scan_first_stage [lindex $members $other] $domain_of_flop $first_stage_name] } {
-          set stage [lindex $members $last]
-          lset members $last [lindex $members $other]
-          lset members $other $stage
-          break
-        }
-      }
-      if { $other < 0 } {
-        error "scan_stitch: chain $chain holds only first synchronizer stages"
-      }
-    }
+    set members [scan_clear_end $members $domain_of_flop $first_stage_name scan_stitch $chain]
 
     # scan_in, then each flop from the one before
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -1,6 +1,6 @@
 ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/imr/base
 
-.PHONY: cts route final views views-check worst-paths signoff power-sources clock-report
+.PHONY: cts route mend recover final views views-check worst-paths signoff power-sources clock-report
 
 # clock tree, with the repair that waits for it
 CTS_INPUTS := $(BUILD)/place/imr.def $(FUNC_SDC) flow/config.mk flow/backend.mk flow/cts.tcl
@@ -17,7 +17,7 @@ cts: $(BUILD)/cts/imr.def
 
 # global and detailed routing, then filler cells
 # A route that leaves router violations stops here, since extraction refuses it.
-ROUTE_INPUTS := $(BUILD)/cts/imr.def flow/route.tcl
+ROUTE_INPUTS := $(BUILD)/cts/imr.def flow/route.tcl tools/flow.mk
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/imr.def FORCE
 	$(call inputs_changed,$@,$(ROUTE_INPUTS))
@@ -31,15 +31,46 @@ $(BUILD)/route/drc.rpt: $(BUILD)/route/inputs.sha256
 
 route: $(BUILD)/route/drc.rpt
 
-# extraction, final timing and the layout
-FINAL_INPUTS := $(BUILD)/route/drc.rpt $(ORFS_RESULTS)/5_route.odb flow/final.tcl
+# hold mended on the extracted wires, where an endpoint still misses
+MEND_INPUTS := $(BUILD)/route/drc.rpt $(ORFS_RESULTS)/5_route.odb flow/hold_mend.tcl flow/backend.mk tools/flow.mk
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/drc.rpt FORCE
+$(BUILD)/mend/inputs.sha256: $(BUILD)/route/drc.rpt FORCE
+	$(call inputs_changed,$@,$(MEND_INPUTS))
+
+$(BUILD)/mend/mend.rpt: $(BUILD)/mend/inputs.sha256
+	rm -f $@ $(ORFS_RESULTS)/5_4_mend.odb
+	$(call orfs,run RUN_SCRIPT=$(CURDIR)/flow/hold_mend.tcl RUN_LOG_NAME_STEM=5_4_mend \
+	  MEND_REPORT_DIR=$(abspath $(BUILD))/mend)
+	test -f $(ORFS_RESULTS)/5_4_mend.odb
+	cat $@
+
+mend: $(BUILD)/mend/mend.rpt
+
+# leakage recovery: cells with setup slack to spare move toward RVT, in place
+RECOVER_INPUTS := $(BUILD)/mend/mend.rpt $(ORFS_RESULTS)/5_4_mend.odb flow/vt_recover.tcl $(FUNC_SDC)
+
+$(BUILD)/recover/inputs.sha256: $(BUILD)/mend/mend.rpt FORCE
+	$(call inputs_changed,$@,$(RECOVER_INPUTS))
+
+$(BUILD)/recover/vt_recover.rpt: $(BUILD)/recover/inputs.sha256
+	rm -f $@ $(ORFS_RESULTS)/5_5_recover.odb
+	mkdir -p $(BUILD)/recover
+	$(call recover_command,$(ORFS_RESULTS)/5_4_mend.odb,$(ORFS_RESULTS)/5_5_recover.odb,$(BUILD)/recover) \
+	  || { tail -5 $(BUILD)/recover/vt_recover.log; exit 1; }
+	tail -1 $(BUILD)/recover/vt_recover.log
+
+recover: $(BUILD)/recover/vt_recover.rpt
+
+# extraction, final timing and the layout
+FINAL_INPUTS := $(BUILD)/recover/vt_recover.rpt $(ORFS_RESULTS)/5_5_recover.odb flow/final.tcl
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/recover/vt_recover.rpt FORCE
 	$(call inputs_changed,$@,$(FINAL_INPUTS))
 
 $(BUILD)/final/imr.def: $(BUILD)/final/inputs.sha256
 	rm -f $@
-	$(call orfs,do-final do-gds)
+	cp $(ORFS_RESULTS)/5_5_recover.odb $(ORFS_RESULTS)/6_1_fill.odb
+	$(call orfs,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/imr.gds
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/imr.v
 	cp $(ORFS_RESULTS)/6_final.spef $(BUILD)/final/imr.spef

@@ -1,0 +1,149 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set report_dir $::env(MEND_REPORT_DIR)
+file mkdir $report_dir
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+
+# extracted wires, read again by each corner
+remove_fillers
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $report_dir/routed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $report_dir/routed.spef
+}
+
+proc violations {report} {
+  set stream [open $report]
+  set count [regexp -all -line {VIOLATED} [read $stream]]
+  close $stream
+  return $count
+}
+
+set margin $::env(MEND_HOLD_MARGIN)
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -format end -digits 1 > $report_dir/hold_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical_before.rpt
+set electrical_before [violations $report_dir/electrical_before.rpt]
+
+# A hold buffer on a wire longer than the repair foresaw can break the slew
+# limit, and repair_design mends those first. Hold cells then go in only where
+# an endpoint misses the margin on the extracted wires. Cells of the layout
+# are locked, so that the new and resized ones alone are legalised and only
+# their nets are routed again.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+set added 0
+set changed 0
+if {$hold_before < $margin || $electrical_before > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  repair_design -verbose
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+  repair_timing -hold -setup_margin $::env(HOLD_SETUP_FLOOR) -hold_margin $margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
+  set_dont_use $::env(HOLD_BUFFER_CELLS)
+  foreach inst $locked {
+    if {[dict exists $cells_before [$inst getName]] &&
+        [lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      incr changed
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+      dict set touched $name 1
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# timing of the mended layout
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $report_dir/mended.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $report_dir/mended.spef
+}
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -format end -digits 1 > $report_dir/hold_after.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical_after.rpt
+set electrical_after [violations $report_dir/electrical_after.rpt]
+
+set violations 0
+if {[file exists $report_dir/drc.rpt]} {
+  set stream [open $report_dir/drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+}
+set summary [open $report_dir/mend.rpt w]
+puts $summary "hold margin, ps\t$margin"
+puts $summary "cells added\t$added"
+puts $summary "cells resized or moved\t$changed"
+puts $summary "slew violations before\t$electrical_before"
+puts $summary "slew violations after\t$electrical_after"
+puts $summary "router violations\t$violations"
+puts $summary "worst setup slack before, ps\t[format %.1f $setup_before]"
+puts $summary "worst setup slack after, ps\t[format %.1f $setup_after]"
+puts $summary "worst hold slack before, ps\t[format %.1f $hold_before]"
+puts $summary "worst hold slack after, ps\t[format %.1f $hold_after]"
+close $summary
+puts "mend: $added cells added, $changed changed, slew violations $electrical_before -> $electrical_after, hold [format %.1f $hold_before] -> [format %.1f $hold_after] ps, setup [format %.1f $setup_before] -> [format %.1f $setup_after] ps, $violations router violations"
+if {$violations > 0} {
+  error "mend: $violations router violations"
+}
+
+write_db $::env(RESULTS_DIR)/5_4_mend.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_mend.sdc
