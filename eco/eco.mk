@@ -54,7 +54,7 @@ ECO_RESULTS = $(ORFS_WORK)/results/asap7/imr/eco
 ECO_FINAL := $(BUILD)/eco/final
 eco_orfs = $(call orfs,FLOW_VARIANT=eco FINAL_REPORT_DIR=$(abspath $(ECO_FINAL)) $(1))
 
-$(ECO_FINAL)/imr.def: $(BUILD)/final/imr.def $(ECO_PATCH_FILE) flow/eco.tcl
+$(ECO_FINAL)/imr.def: $(BUILD)/final/imr.def $(ECO_PATCH_FILE) flow/eco.tcl tools/flow.mk
 	rm -rf $(ECO_RESULTS) $(ECO_FINAL)
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
 	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/base.odb

@@ -530,6 +530,60 @@ foreach entry $new_flops {
   puts "eco: [$flop getName] in chain $chain ahead of [$best_next getName]"
 }
 
+proc faster_master {name} {
+  foreach {slower faster} {_R _L _L _SL} {
+    if {[string match *$slower $name]} {
+      return [string range $name 0 end-[string length $slower]]$faster
+    }
+  }
+  return ""
+}
+
+proc speed_up_paths {target} {
+  global vt_swaps
+  set refused [dict create]
+  for {set step 0} {$step < 1000} {incr step} {
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -slack_max $target -group_path_count 1] 0]
+    if {$path eq ""} {
+      break
+    }
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $endpoint slack_max]
+    set best ""
+    set best_delay 0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        set inst [get_property $pin instance]
+        set name [get_full_name $inst]
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $best_delay && ![dict exists $refused $name] &&
+            [faster_master [get_property $inst ref_name]] ne "" &&
+            ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+          set best $inst
+          set best_delay $delay
+        }
+      }
+      set previous $arrival
+    }
+    if {$best eq ""} {
+      break
+    }
+    set from [get_property $best ref_name]
+    replace_cell $best [faster_master $from]
+    if {[get_property $endpoint slack_max] <= $slack} {
+      replace_cell $best $from
+      dict set refused [get_full_name $best] 1
+    } else {
+      dict set vt_swaps [get_full_name $best] 1
+    }
+  }
+  puts "eco: [dict size $vt_swaps] cells swapped to a faster flavour, worst setup slack [format %.1f [sta::worst_slack -max]]"
+}
+set vt_swaps [dict create]
+
 # Only the new cells move: the others are locked while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
@@ -622,6 +676,19 @@ foreach name $locked {
 
 # detailed routing, fill and supplies
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+
+# The base's leakage recovery left its cells slower wherever there was slack,
+# so paths that the change loads can miss. On the extracted wires, the cell
+# of most delay on the worst path goes one flavour faster, which keeps its
+# footprint and wires, and a swap that gains nothing is taken back. The aim
+# of 5 ps covers the spread between this extraction and the sign-off's.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $report_dir/routed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $report_dir/routed.spef
+}
+speed_up_paths 5.0
+file delete $report_dir/routed.spef
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
