@@ -37,7 +37,7 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched into chains after global placement"
+reason = "the scan flops are swapped in after the floorplan, stitched into chains after global placement and stitched again along the clock tree's leaves"
 
 [[allow]]
 what = "unread_input"
