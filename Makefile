@@ -10,7 +10,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place equiv early test units function layout-check ci checks signoff signoff-base release drc-review clean FORCE
+.PHONY: all synth floorplan place equiv early test units function layout-check ci checks reports signoff signoff-base release drc-review clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -91,16 +91,32 @@ CHAIN_REPORT := $(ORFS_WORK)/reports/asap7/imr/base/scan_chains.tsv
 layout-check: $(BUILD)/place/checks.done
 	$(PYTHON) scripts/check_layout.py $(BUILD)/place/imr.def --config flow/config.mk --chains $(CHAIN_REPORT)
 
+# a command's output, shown and also kept in a file, with the command's status
+kept = { $(1); } > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
 # the project's own checks on the routed block, where the sign-off command does not look
 CHECKS := $(BUILD)/checks
 
 checks: $(BUILD)/final/imr.def
-	scripts/scan_shift $(BUILD)/final/imr.v $(CHAIN_REPORT) --work $(CHECKS)/scan_shift
-	scripts/reset_xcheck $(BUILD)/final/imr.v --work $(CHECKS)/reset_netlist
-	scripts/reset_xcheck --rtl --work $(CHECKS)/reset_rtl
-	scripts/slvt_share $(BUILD)/final/imr.def
-	$(PYTHON) scripts/check_layout.py $(BUILD)/final/imr.def --config flow/config.mk --chains $(CHAIN_REPORT)
-	scripts/compare_rtl --work $(CHECKS)/compare
+	mkdir -p $(CHECKS)
+	$(call kept,scripts/scan_shift $(BUILD)/final/imr.v $(CHAIN_REPORT) --work $(CHECKS)/scan_shift && \
+	  scripts/reset_xcheck $(BUILD)/final/imr.v --work $(CHECKS)/reset_netlist && \
+	  scripts/reset_xcheck --rtl --work $(CHECKS)/reset_rtl && \
+	  scripts/slvt_share $(BUILD)/final/imr.def && \
+	  $(PYTHON) scripts/check_layout.py $(BUILD)/final/imr.def --config flow/config.mk --chains $(CHAIN_REPORT) && \
+	  scripts/compare_rtl --work $(CHECKS)/compare,$(CHECKS)/checks.txt)
+
+# short excerpts of the last sign-off runs and checks for runs/reports, with
+# the build's and the checkout's paths made relative
+REPORT_SOURCES := signoff/imr.txt:imr-signoff signoff/imr_eco.txt:imr_eco-signoff \
+  checks/checks.txt:imr-checks final/clocks.rpt:imr-clocks
+
+reports:
+	for pair in $(REPORT_SOURCES); do \
+	  sed -e 's|$(realpath $(BUILD))|build|g' -e 's|$(abspath $(BUILD))|build|g' -e 's|$(CURDIR)|.|g' \
+	    $(BUILD)/$${pair%%:*} > runs/reports/$${pair#*:}.txt || exit 1; \
+	done
+	! grep -n '/var/\|/work/\|/root/\|/tmp/' runs/reports/*.txt
 
 # every level from the sources to GDS, the functional change included, then
 # the sign-off command and the project's own checks. SIGNOFF_OPTIONS=--record

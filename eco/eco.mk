@@ -78,4 +78,5 @@ signoff/imr_eco.frozen.toml: $(ECO_FINAL)/imr.def scripts/eco_frozen.py
 # sign-off of the ECO layout, after the floorplan and scan checks on it
 eco-signoff: $(ECO_FINAL)/imr.def signoff/imr.power.toml signoff/imr_eco.frozen.toml
 	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(ECO_FINAL)/scan_chains.tsv
-	$(SIGNOFF) run signoff/imr_eco.toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/imr_eco
+	mkdir -p $(BUILD)/signoff
+	$(call kept,$(SIGNOFF) run signoff/imr_eco.toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/imr_eco,$(BUILD)/signoff/imr_eco.txt)

@@ -176,4 +176,5 @@ clock-report: $(BUILD)/final/imr.def
 # sign-off of the routed block
 signoff-base: $(BUILD)/final/imr.def signoff/imr.power.toml
 	$(clock_report)
-	$(SIGNOFF) run signoff/imr.toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/imr
+	mkdir -p $(BUILD)/signoff
+	$(call kept,$(SIGNOFF) run signoff/imr.toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/imr,$(BUILD)/signoff/imr.txt)
