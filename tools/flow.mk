@@ -62,7 +62,7 @@ place_check = for mode in func shift; do \
 # leakage recovery on the routed database, in laypnr
 recover_command = RECOVER_DB=$(1) RECOVER_OUT=$(2) RECOVER_REPORT_DIR=$(3) RECOVER_SDC=$(FUNC_SDC) \
   RECOVER_SLOW_LIBS='$(CHECK_LIBS)' RECOVER_FAST_LIBS='$(subst _SS_,_FF_,$(CHECK_LIBS))' \
-  RECOVER_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RECOVER_MIN_SLACK=0.030 RECOVER_FLOOR=0.020 \
+  RECOVER_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RECOVER_MIN_SLACK=$(RECOVER_MIN_SLACK) RECOVER_FLOOR=$(RECOVER_FLOOR) \
   $(LAYPNR) -exit -no_splash flow/vt_recover.tcl > $(3)/vt_recover.log 2>&1
 
 # pictures, in openroad from DEF
