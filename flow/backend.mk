@@ -13,19 +13,21 @@ export CLOCK_TREE_SDC = $(PROJECT)/constraints/func.sdc
 # leakage recovery that follow routing.
 export SETUP_SLACK_MARGIN = 8
 
-# Hold is repaired once, on the global routes, with the kit's hold buffers.
-# The margin covers the spread between the hold slack there and after
-# extraction (runs/12-recovery.rst), in ps.
+# Hold is repaired on the global routes with the kit's hold buffers, at the
+# endpoints that miss this margin, in ps. The spread from there to the
+# sign-off's extraction is wider (runs/13-recovery.rst), and the mend after
+# routing covers it on the extracted wires, so the margin here stays small.
 export SKIP_INCREMENTAL_REPAIR = 1
-export HOLD_SLACK_MARGIN = 5
-# Hold cells may not take a path's setup slack below this, in ps, so that the
-# leakage recovery keeps the sign-off's 20 ps floor at SS.
-export HOLD_SETUP_FLOOR = 20
+export HOLD_SLACK_MARGIN = 2
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# Hold cells may not take a path's setup slack below this, in ps, so that the
+# leakage recovery keeps its 20 ps floor at SS.
+export HOLD_SETUP_FLOOR = 20
+
 # After routing, hold is mended on the extracted wires where an endpoint still
-# misses this margin, which covers the spread between the flow's extraction
-# and the sign-off's (runs/12-recovery.rst), in ps.
+# misses this margin, in ps. It covers the largest spread measured between
+# the flow's extraction and the sign-off's, 8.7 ps (runs/13-recovery.rst).
 export MEND_HOLD_MARGIN = 9
 
 # global route

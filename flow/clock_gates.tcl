@@ -3,8 +3,10 @@ set db [ord::get_db]
 
 set gate_master [$db findMaster ICGx1_ASAP7_75t_R]
 set inverter_master [$db findMaster INVx1_ASAP7_75t_R]
-if { $gate_master == "NULL" || $inverter_master == "NULL" } {
-  error "clock_gates: ICGx1_ASAP7_75t_R or INVx1_ASAP7_75t_R is not in the libraries"
+set or_master [$db findMaster OR2x2_ASAP7_75t_R]
+set nand_master [$db findMaster NAND2x1_ASAP7_75t_R]
+if { $gate_master == "NULL" || $inverter_master == "NULL" || $or_master == "NULL" || $nand_master == "NULL" } {
+  error "clock_gates: ICGx1, INVx1, OR2x2 or NAND2x1_ASAP7_75t_R is not in the libraries"
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 if { $scan_enable == "NULL" } {
@@ -204,6 +206,7 @@ proc evaluate_cone { order preset mask } {
 set max_depth 4
 set max_leaves 14
 set candidates [dict create]
+set cones [dict create]
 set flops_seen 0
 foreach inst [$block getInsts] {
   if { ![string match SDFHx1_ASAP7_75t_* [[$inst getMaster] getName]] } {
@@ -228,6 +231,7 @@ foreach inst [$block getInsts] {
   if { [llength $leaves] > $max_leaves || $state ni $leaves } {
     continue
   }
+  dict set cones $inst [list $clock_net $data $state $order $leaves $levels]
 
   lassign [truth_tables [expr { [llength $leaves] + 1 }]] tables mask
   set free [lindex $tables end]
@@ -263,58 +267,188 @@ foreach inst [$block getInsts] {
 
 # Each flop takes its smallest group of at least min_flops and, among groups
 # of one size, the enable nearest to D, which is the most specific of nested
-# ones. Small groups are left out, because the tree builder can leave a clock
-# of ten registers or fewer with no tree.
-set min_flops 12
-set members [dict create]
-dict for {inst found} $candidates {
-  foreach key [dict keys $found] {
-    dict lappend members $key $inst
-  }
-}
-set allowed {}
-dict for {key flops} $members {
-  if { [llength $flops] >= $min_flops } {
-    lappend allowed $key
-  }
-}
-while { 1 } {
-  set groups [dict create]
+# ones. Ties go by net name, not by the handles of the nets, which are
+# addresses.
+proc choose_groups { candidates min_flops } {
+  set members [dict create]
+  set names [dict create]
   dict for {inst found} $candidates {
-    set best ""
-    dict for {key level} $found {
-      if { $key ni $allowed } {
+    foreach key [dict keys $found] {
+      dict lappend members $key $inst
+      if { ![dict exists $names $key] } {
+        dict set names $key [lmap item $key { expr { [string is integer $item] ? $item : [$item getName] } }]
+      }
+    }
+  }
+  set allowed [dict create]
+  dict for {key flops} $members {
+    if { [llength $flops] >= $min_flops } {
+      dict set allowed $key 1
+    }
+  }
+  while { 1 } {
+    set groups [dict create]
+    dict for {inst found} $candidates {
+      set best ""
+      dict for {key level} $found {
+        if { ![dict exists $allowed $key] } {
+          continue
+        }
+        set size [llength [dict get $members $key]]
+        if { $best == "" || $size < $best_size
+             || ($size == $best_size && $level < $best_level)
+             || ($size == $best_size && $level == $best_level
+                 && [string compare [dict get $names $key] [dict get $names $best]] < 0) } {
+          set best $key
+          set best_size $size
+          set best_level $level
+        }
+      }
+      if { $best != "" } {
+        dict lappend groups $best $inst
+      }
+    }
+    set small 0
+    dict for {key flops} $groups {
+      if { [llength $flops] < $min_flops } {
+        dict unset allowed $key
+        incr small
+      }
+    }
+    if { $small == 0 } {
+      return $groups
+    }
+  }
+}
+
+# The tree builder can leave a clock of ten registers or fewer with no tree,
+# which sign-off fails. Every gated clock got its tree with groups of 8 and
+# more, but that must be checked again whenever the groups change.
+set min_flops 8
+set groups [choose_groups $candidates $min_flops]
+set single_flops 0
+dict for {key flops} $groups {
+  incr single_flops [llength $flops]
+}
+set single_groups [dict size $groups]
+
+# A flop still without a gate may hold when two nets of its cone take given
+# values together. The cone is evaluated once with its leaves free and every
+# net at its computed value, so a pair that meets somewhere and gives D = Q
+# wherever it meets is a proof. The test above frees E and so misses some
+# single nets. One that passes here makes a group of its own or joins the gate
+# already on that net.
+set gated_flops [dict create]
+dict for {key flops} $groups {
+  foreach flop $flops {
+    dict set gated_flops $flop 1
+  }
+}
+set pair_candidates [dict create]
+set pair_tried 0
+dict for {inst cone} $cones {
+  if { [dict exists $gated_flops $inst] } {
+    continue
+  }
+  incr pair_tried
+  lassign $cone clock_net data state order leaves levels
+  lassign [truth_tables [llength $leaves]] tables mask
+  set values [dict create]
+  foreach leaf $leaves table $tables {
+    dict set values $leaf $table
+  }
+  set values [evaluate_cone $order $values $mask]
+  set differ [expr { [dict get $values $data] ^ [dict get $values $state] ^ $mask }]
+  if { $differ == 0 } {
+    continue
+  }
+
+  # one condition for each root and value, at its level nearest to D
+  set level_of [dict create {*}$levels]
+  set conditions [dict create]
+  foreach net [concat $order $leaves] {
+    if { $net == $data || $net == $state } {
+      continue
+    }
+    lassign [net_root $net] root polarity
+    if { $root == $state } {
+      continue
+    }
+    set table [dict get $values $net]
+    foreach hold_value {0 1} {
+      set where [expr { $hold_value ? $table : ~$table & $mask }]
+      set term [list $root [expr { $hold_value ^ $polarity }]]
+      if { $where == 0 } {
         continue
       }
-      set size [llength [dict get $members $key]]
-      if { $best == "" || $size < $best_size
-           || ($size == $best_size && $level < $best_level)
-           || ($size == $best_size && $level == $best_level && [string compare $key $best] < 0) } {
-        set best $key
-        set best_size $size
-        set best_level $level
+      if { ![dict exists $conditions $term] || [lindex [dict get $conditions $term] 0] > [dict get $level_of $net] } {
+        dict set conditions $term [list [dict get $level_of $net] $where]
       }
     }
-    if { $best != "" } {
-      dict lappend groups $best $inst
+  }
+
+  set found [dict create]
+  set terms [dict keys $conditions]
+  set count [llength $terms]
+  for { set first 0 } { $first < $count } { incr first } {
+    set term [lindex $terms $first]
+    lassign [dict get $conditions $term] level where
+    if { ($where & $differ) == 0 } {
+      dict set found [list $clock_net {*}$term] $level
+      continue
+    }
+    set miss [expr { $where & $differ }]
+    for { set second [expr { $first + 1 }] } { $second < $count } { incr second } {
+      set other [lindex $terms $second]
+      if { [lindex $other 0] == [lindex $term 0] } {
+        continue
+      }
+      lassign [dict get $conditions $other] other_level other_where
+      if { ($miss & $other_where) != 0 || ($where & $other_where) == 0 } {
+        continue
+      }
+      set pair [lsort [list $term $other]]
+      dict set found [list $clock_net {*}[lindex $pair 0] {*}[lindex $pair 1]] [expr { $level + $other_level }]
     }
   }
-  set small {}
-  dict for {key flops} $groups {
-    if { [llength $flops] < $min_flops } {
-      lappend small $key
+  if { [dict size $found] } {
+    dict set pair_candidates $inst $found
+  }
+}
+set pair_groups [choose_groups $pair_candidates $min_flops]
+set pair_flops 0
+set late_single_groups 0
+set late_single_flops 0
+dict for {key flops} $pair_groups {
+  if { [llength $key] == 3 } {
+    if { ![dict exists $groups $key] } {
+      incr late_single_groups
+    }
+    incr late_single_flops [llength $flops]
+  } else {
+    incr pair_flops [llength $flops]
+  }
+  dict lappend groups $key {*}$flops
+}
+
+# the net that is 1 when root leaves its hold value, from an inverter already there if any
+proc load_net { root hold_value name } {
+  upvar 1 block block inverter_master inverter_master inverters inverters
+  if { !$hold_value } {
+    return $root
+  }
+  foreach iterm [$root getITerms] {
+    set output [[$iterm getInst] findITerm Y]
+    if { [$iterm isInputSignal] && $output != "NULL" && [$output getNet] != "NULL" && [pass_polarity $output] == 1 } {
+      return [$output getNet]
     }
   }
-  if { [llength $small] == 0 } {
-    break
-  }
-  set kept {}
-  foreach key $allowed {
-    if { $key ni $small } {
-      lappend kept $key
-    }
-  }
-  set allowed $kept
+  set inverter [odb::dbInst_create $block $inverter_master "${name}_inv"]
+  set load [odb::dbNet_create $block $name]
+  [$inverter findITerm A] connect $root
+  [$inverter findITerm Y] connect $load
+  incr inverters
+  return $load
 }
 
 # one gate per group, on the group's clock, with the unit gate's scan enable
@@ -327,8 +461,10 @@ if { [info exists ::env(FLOORPLAN_REPORT_DIR)] } {
 set index 0
 set gated 0
 set inverters 0
+set enable_cells 0
 dict for {key flops} $groups {
-  lassign $key clock_net root hold_value
+  set clock_net [lindex $key 0]
+  set terms [lrange $key 1 end]
   set name "clock_gate_$index"
 
   set test_enable $scan_enable
@@ -337,24 +473,23 @@ dict for {key flops} $groups {
     set test_enable [[[$clock_driver getInst] findITerm SE] getNet]
   }
 
-  # a hold on root = 1 needs the complement, from an inverter already there if any
-  set enable $root
-  if { $hold_value } {
-    set enable "NULL"
-    foreach iterm [$root getITerms] {
-      set output [[$iterm getInst] findITerm Y]
-      if { [$iterm isInputSignal] && $output != "NULL" && [$output getNet] != "NULL" && [pass_polarity $output] == 1 } {
-        set enable [$output getNet]
-        break
-      }
+  # a pair loads when either net leaves its hold value
+  if { [llength $terms] == 2 } {
+    set enable [load_net {*}$terms "${name}_enable"]
+  } else {
+    lassign $terms first_root first_hold second_root second_hold
+    set enable [odb::dbNet_create $block "${name}_enable"]
+    if { $first_hold && $second_hold } {
+      set cell [odb::dbInst_create $block $nand_master "${name}_enable_nand"]
+      [$cell findITerm A] connect $first_root
+      [$cell findITerm B] connect $second_root
+    } else {
+      set cell [odb::dbInst_create $block $or_master "${name}_enable_or"]
+      [$cell findITerm A] connect [load_net $first_root $first_hold "${name}_load_a"]
+      [$cell findITerm B] connect [load_net $second_root $second_hold "${name}_load_b"]
     }
-    if { $enable == "NULL" } {
-      set inverter [odb::dbInst_create $block $inverter_master "${name}_enable_inv"]
-      set enable [odb::dbNet_create $block "${name}_enable"]
-      [$inverter findITerm A] connect $root
-      [$inverter findITerm Y] connect $enable
-      incr inverters
-    }
+    [$cell findITerm Y] connect $enable
+    incr enable_cells
   }
 
   set gate [odb::dbInst_create $block $gate_master $name]
@@ -371,7 +506,9 @@ dict for {key flops} $groups {
 
   if { $report_file != "" } {
     set names [lmap flop $flops { $flop getName }]
-    puts $report_file "$name\t[$clock_net getName]\t[$root getName]\t$hold_value\t[llength $flops]\t[join $names]"
+    set roots [lmap {root hold_value} $terms { $root getName }]
+    set holds [lmap {root hold_value} $terms { set hold_value }]
+    puts $report_file "$name\t[$clock_net getName]\t[join $roots]\t[join $holds]\t[llength $flops]\t[join $names]"
   }
   incr gated [llength $flops]
   incr index
@@ -379,4 +516,6 @@ dict for {key flops} $groups {
 if { $report_file != "" } {
   close $report_file
 }
-puts "clock_gates: $index gates for $gated of $flops_seen scan flops, $inverters enable inverters added"
+puts "clock_gates: $index gates for $gated of $flops_seen scan flops, $inverters enable inverters and $enable_cells enable gates added"
+puts "clock_gates: [dict size $pair_candidates] of $pair_tried flops left without a gate hold on one or two nets"
+puts "clock_gates: one net $single_groups gates for $single_flops flops, one net found late $late_single_groups for $late_single_flops, two nets [expr { $index - $single_groups - $late_single_groups }] for $pair_flops"

@@ -197,7 +197,7 @@ foreach entry $macro_feeds {
   set clock_name [get_property [lindex [get_property $macro_pin clocks] 0] name]
   set port_reference [expr {[tcl::mathop::+ {*}[dict get $clock_arrivals $clock_name]] /
     [llength [dict get $clock_arrivals $clock_name]]}]
-  set floor [expr {min($reference, $port_reference) - $early_limit}]
+  set floor [expr {max($reference, $port_reference) - $early_limit}]
   set late [expr {[clock_arrival $macro_pin] - $reference}]
   set first $late
   set climbed 0
@@ -230,13 +230,21 @@ if {[file exists $scan_reorder]} {
   source $scan_reorder
 }
 
-# setup with the tree, port budgets now counted from the mean register arrival.
-# Hold waits for the global routes, so no hold margin is passed here.
+# setup with the tree, port budgets now counted from the mean register arrival
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# The setup repair also pads hold, on placement estimates and without the hold
+# buffers. Those cells come out again, since hold is repaired on the global
+# routes.
+set early_hold_cells [get_cells -quiet hold*]
+if {[llength $early_hold_cells]} {
+  puts "[llength $early_hold_cells] hold cells of the setup repair taken out"
+  remove_buffers $early_hold_cells
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,7 +3,8 @@ ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/imr/base
 .PHONY: cts route mend recover final views views-check worst-paths signoff power-sources clock-report
 
 # clock tree, with the repair that waits for it
-CTS_INPUTS := $(BUILD)/place/imr.def $(FUNC_SDC) flow/config.mk flow/backend.mk flow/cts.tcl
+CTS_INPUTS := $(BUILD)/place/imr.def $(FUNC_SDC) flow/config.mk flow/backend.mk flow/cts.tcl \
+  $(wildcard flow/scan_reorder.tcl) tools/flow.mk
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/checks.done FORCE
 	$(call inputs_changed,$@,$(CTS_INPUTS))
@@ -46,8 +47,13 @@ $(BUILD)/mend/mend.rpt: $(BUILD)/mend/inputs.sha256
 
 mend: $(BUILD)/mend/mend.rpt
 
-# leakage recovery: cells with setup slack to spare move toward RVT, in place
-RECOVER_INPUTS := $(BUILD)/mend/mend.rpt $(ORFS_RESULTS)/5_4_mend.odb flow/vt_recover.tcl $(FUNC_SDC)
+# leakage recovery: cells with over 30 ps of setup slack at SS move toward RVT,
+# in place. No path may end under 25 ps in the stage's own timing, which read
+# up to 1.4 ps more than the sign-off's (runs/13-recovery.rst), in ns.
+RECOVER_MIN_SLACK := 0.030
+RECOVER_FLOOR := 0.025
+RECOVER_INPUTS := $(BUILD)/mend/mend.rpt $(ORFS_RESULTS)/5_4_mend.odb flow/vt_recover.tcl $(FUNC_SDC) \
+  flow/stages.mk tools/flow.mk
 
 $(BUILD)/recover/inputs.sha256: $(BUILD)/mend/mend.rpt FORCE
 	$(call inputs_changed,$@,$(RECOVER_INPUTS))
