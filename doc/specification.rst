@@ -77,10 +77,17 @@ Clock gating and scan
 
 Each unit's pipeline is gated by one ICG cell through the ``clock_gate``
 wrapper, enabled by the unit's activity or by reset, with ``scan_en`` as the
-test enable. Every flop except the reset synchronizers' is a scan flop
-(``SDFHx1``, whose output is inverted). There are 16 chains on ``clk`` and
-two on ``hclk``, balanced within 5% in each domain, stitched by placement
-after global placement.
+test enable. Behind these, the layout adds an ICG cell of its own to every
+group of at least 12 flops whose input logic holds their value whenever one
+net of it is at one level. That net is the gate's enable, and the unit
+gate's test enable is its test enable. The input logic stays as it is, so
+every flop holds the same value in every cycle, and the gate only removes
+the clock edges at which the flop would reload itself.
+
+Every flop except the reset synchronizers' is a scan flop (``SDFHx1``, whose
+output is inverted). There are 16 chains on ``clk`` and two on ``hclk``,
+balanced within 5% in each domain, stitched after global placement and
+stitched again along the clock tree's leaves once the tree is built.
 
 Memories
 --------
