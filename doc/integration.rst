@@ -6,8 +6,8 @@ instances. Two revisions are delivered until picture-quality approval
 chooses between them: the base and the ECO revision of the Functional ECO
 notes. They share the outline, pins, macros, keep-out, grid and clock tree.
 This chapter lists what the chip receives and what it must provide. Figures
-come from run 11, the release run, which signed off both revisions from a
-fresh clone. Its layouts equal those of runs 5 and 6, and so do its figures.
+are those of release 1.1 and come from run 15, the release run, which signed
+off both revisions from a fresh clone. Its layouts equal those of run 14.
 
 Building
 --------
@@ -21,8 +21,9 @@ targets build the base layout first.
 Target                       Revision  Builds
 ===========================  ========  ========================================
 ``make final``               base      synthesis, floorplan, placement and
-                                       scan, clock tree, routing, extraction
-                                       and GDS, in ``build/final/``
+                                       scan, clock tree, routing, hold mend,
+                                       leakage recovery, extraction and GDS,
+                                       in ``build/final/``
 ``make signoff-base``        base      the clock report and the sign-off, in
                                        ``build/signoff/imr/``
 ``make views``               base      the views, in ``build/views/base/``
@@ -89,8 +90,10 @@ views as a cell of a small top.
 The parasitics views come from the layout flow's extraction. The sign-off
 extracts the layout again with its own via resistances, so the views time
 the block a few ps apart from the sign-off. In mode func, the view check of
-the base reads 19.3 ps of setup slack at SS and 8.1 ps of hold slack at FF,
-where the sign-off of run 11 reads 25.5 ps and 7.0 ps. The hold figures of the
+the base reads 25.1 ps of setup slack at SS and 9.1 ps of hold slack at FF,
+where the sign-off of run 15 reads 28.7 ps and 5.9 ps. On the ECO revision
+the views read 5.9 ps of setup, where the sign-off reads 19.5 ps, because
+the ECO stage mends setup to 5 ps in the flow's own timing. The hold figures of the
 Hold section are the sign-off's.
 
 Clocks and resets
@@ -104,7 +107,7 @@ asserted asynchronously, and the block synchronizes their release. In scan
 shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 The chip balances its clock tree against the block's insertion delay, which
-the project's clock report gives for the base in run 11. It is taken from the
+the project's clock report gives for the base in run 15. It is taken from the
 clock pin to each register clock pin, midway between early and late arrival,
 and the spread between the earliest and the latest register is the skew. The
 last column is the largest distance of a memory's clock pin from the mean,
@@ -113,18 +116,19 @@ over the ten memories on ``clk``.
 ======  =====  =====  ========  =========  ========  ===========  ============
 Corner  Clock  Sinks  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)  Macros (ps)
 ======  =====  =====  ========  =========  ========  ===========  ============
-SS      clk    7,498  231.3     242.0      258.0     26.7         44.8
-SS      hclk   1,786  192.2     194.2      201.3     9.1          none
-FF      clk    7,498  130.9     138.7      154.2     23.3         34.2
-FF      hclk   1,786  110.9     112.8      119.2     8.4          none
+SS      clk    7,498  253.4     267.6      311.5     58.1         52.7
+SS      hclk   1,786  212.5     217.8      221.0     8.5          none
+FF      clk    7,498  139.9     148.9      179.6     39.7         31.8
+FF      hclk   1,786  117.4     119.7      122.9     5.4          none
 ======  =====  =====  ========  =========  ========  ===========  ============
 
-The insertion delay grows by 103 ps on ``clk`` and 81 ps on ``hclk`` from FF
-to SS, so the chip's tree must be balanced at both corners. The port budgets
-are counted from the mean arrival at the port registers, which the sign-off
-of run 11 puts within 1 ps of the means above.
+The insertion delay grows by 119 ps on ``clk`` and 98 ps on ``hclk`` from FF
+to SS, so the chip's tree must be balanced at both corners. Release 1.1 adds
+a layer of clock gates behind the units' gates, which makes the tree 26 ps
+deeper on ``clk`` at SS than in release 1.0 and spreads its leaves wider, so
+the chip must balance against the new means.
 
-No clock report is made of the ECO revision. Its sign-off (run 11) finds the
+No clock report is made of the ECO revision. Its sign-off (run 15) finds the
 clock tree unchanged apart from the two flops that the change adds, which
 its frozen check lists as the only allowed changes. They hang on two
 existing leaves of the sequencer's clock gate, which brings ``clk`` to 7,500
@@ -148,36 +152,39 @@ Hold
 ----
 
 The worst hold slack of the block is found at FF, and it is the same in
-both modes. Between registers it is 10.5 ps in the base and 10.4 ps in the
-ECO revision (run 11). At the ports it is taken against the minimum
-delay of 0 ps, with the 8 ps hold uncertainty and 5% OCV of the sign-off.
+both modes. Between registers it is 5.9 ps in the base and 6.4 ps in the ECO
+revision (run 15), both into an SRAM data pin of ``u_lvl_out``. At the
+ports it is taken against the minimum delay of 0 ps, with the 8 ps hold
+uncertainty and 5% OCV of the sign-off.
 
 ============================  =====================  =====================
 Ports                         Input to register,     Register to output,
                               base / ECO (ps)        base / ECO (ps)
 ============================  =====================  =====================
-Source link                   17.9 / 17.7            100.7 / 100.9
-Inter-edge link               20.3 / 20.1            85.2 / 85.4
-Levels link                   37.3 / 37.2            85.8 / 86.0
-Reconstruction link           27.6 / 27.4            64.5 / 64.7
-AHB-Lite                      14.4 / 14.4            59.7 / 59.7
-Scan, chains 0 to 15          7.0 / 6.7              62.1 / 62.6
-Scan, chains 16 and 17        46.1 / 46.1            113.0 / 113.0
+Source link                   10.3 / 10.4            134.1 / 134.0
+Inter-edge link               9.7 / 9.8              123.8 / 123.6
+Levels link                   25.8 / 26.0            80.8 / 80.6
+Reconstruction link           13.6 / 13.8            69.1 / 68.9
+AHB-Lite                      8.9 / 8.9              56.3 / 56.3
+Scan, chains 0 to 15          12.7 / 12.9            56.3 / 56.1
+Scan, chains 16 and 17        46.3 / 46.3            125.9 / 125.9
 ============================  =====================  =====================
 
-The worst input path runs from ``scan_in[1]`` to the scan input of
-``u_requant.unit_mf[1][0]``, and the worst output path from
-``u_ahb_regs.data_valid`` to ``hreadyout``.
+The worst input path runs from ``haddr[2]`` to
+``u_ahb_regs.data_word[0]``, and the worst output path from
+``u_ahb_regs.data_valid`` to ``hreadyout``. These figures were read with the
+sign-off's parasitics and constraints in an OpenROAD session whose worst hold
+slack equals the sign-off's.
 
 Flat timing of a block inside a top has read hold 4 to 6 ps worse on this kit
-than the block's own sign-off. The chip must leave 6 ps of every slack above
-to that loss, and plan on the smaller of the two revisions' figures. This
-leaves 4.4 ps between registers and 0.7 ps at ``scan_in[0]`` to
-``scan_in[15]``. The chip must therefore change those scan inputs no earlier
-than the block's mean clock arrival, and may take at most 0.7 ps of their
-slack for its own clock skew. The other inputs leave at least 8.4 ps
-(AHB-Lite) and the outputs at least 53.7 ps, and that is all that the chip's
-own skew and hold at those pins may take.
+than the block's own sign-off. Between registers the block now leaves 5.9 ps
+in the base and 6.4 ps in the ECO revision, at the SRAM data pins, which is
+at the edge of that loss. The chip's flat timing must therefore check hold at
+the SRAM data pins of every instance, and a miss there is mended in the block.
+At the ports the chip must leave 6 ps of every slack above to that loss,
+which leaves at least 2.9 ps at the inputs (AHB-Lite) and 50.1 ps at the
+outputs, and that is all that the chip's own skew and hold at those pins may
+take.
 
 Pins
 ----
@@ -239,8 +246,8 @@ The ``VSS`` pads of the south and north rows lie partly off the die. The chip
 must place each instance so that its bumps fall on these points, or repeat
 the analysis with its own.
 
-The drop is static, from the power of the workload run at TT (59.94 mW for
-the base and 59.95 mW for the ECO revision in run 11). The specification's
+The drop is static, from the power of the workload run at TT (56.29 mW for
+the base and 56.30 mW for the ECO revision in run 15). The specification's
 limit of 2% per rail covers the block, the chip's grid and the package
 together, since their drops add. The chip's grid and package must therefore keep within what the
 block leaves at each instance.
@@ -248,12 +255,12 @@ block leaves at each instance.
 =======  ===============  ===============  ===========================
 Net      Drop, base       Drop, ECO        Left of the 2% for the chip
 =======  ===============  ===============  ===========================
-``VDD``  1.27% (8.86 mV)  1.27% (8.86 mV)  0.73%
-``VSS``  1.46% (10.2 mV)  1.46% (10.2 mV)  0.54%
+``VDD``  1.09% (7.66 mV)  1.09% (7.66 mV)  0.91%
+``VSS``  1.45% (10.2 mV)  1.45% (10.2 mV)  0.55%
 =======  ===============  ===============  ===========================
 
-The worst point on ``VDD`` is a clock buffer near the north edge at
-(183.4, 152.0), and on ``VSS`` the north-east reconstruction FIFO at
+The worst point on ``VDD`` is an SRAM clock buffer near the north edge at
+(198.1, 150.9), and on ``VSS`` the north-east reconstruction FIFO at
 (225.3, 135.4), in the north-east corner, which no ``VSS`` pad covers.
 
 Estimates
@@ -273,6 +280,6 @@ estimates:
   without cell delays, so glitch power is left out.
 
 The rule deck draws 77 of the die's 384 windows in a run. Over three draws
-it has checked 154 windows of the base and 153 of the ECO revision (run 10),
+it has checked 157 windows of the base and 155 of the ECO revision (run 16),
 with no violation, so the chip's own DRC of its merged layout must cover the
 block in full.

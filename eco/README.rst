@@ -128,12 +128,14 @@ resized, and at most 2% of the base's cells moved. The two new flops and the
 Result
 ------
 
-Run 6 made the change on the routed base of run 5 (commit 66eeca2) with the
-ECO stage of commit 35b11cf, and its sign-off passed. The timing on the
-global routes met (9.9 ps of setup and 10.0 ps of hold slack), so nothing was
-sized or buffered, and the router left no violation. The release run
-(run 11) made the change again from a fresh clone and got the same layout
-and the same figures, at the release bars.
+Release 1.1 makes the change on the routed base of run 14, whose leakage
+recovery left the base's cells slower wherever a path had slack. The
+change's new loads then took the global-route setup slack to -82 ps, so the
+stage now mends setup after detailed routing, on its own extraction: the
+cell of most delay on the worst path goes one flavour faster (RVT to LVT, or
+LVT to SLVT), which keeps its footprint and its wires, until every path has
+5 ps in the flow's timing. The release run (run 15) made the change from a
+fresh clone and got the layout of run 14.
 
 =========  =====  ============================================================
 Change     Cells  Which
@@ -141,47 +143,36 @@ Change     Cells  Which
 Added      2      ``u_mb_ctrl.scan_empty`` and ``u_mb_ctrl.scan_single``, scan
                   flops (``SDFHx1_ASAP7_75t_R``)
 Added      171    the cones: 74 inverters, 2 buffers and 95 other gates
-Removed    22     15 ``AO332x1``, 5 ``INVx1``, one ``AO32x1`` and one ``OR2x2``
+Added      64     hold buffers of the repair on the global routes
+Removed    24     15 ``AO332x1``, 7 ``INVx1``, one ``AO32x1`` and one ``OR2x2``
                   that fed only the old logic of the flags
-Resized    0
+Swapped    32     31 RVT cells to LVT and one LVT cell to SLVT, on the paths
+                  that the change slowed
 Moved      0
 Rewired    16     ``u_mb_ctrl.cbf[0]`` to ``u_mb_ctrl.cbf[15]`` at their D
                   pins, with their cells and places kept
 =========  =====  ============================================================
 
-The stage rerouted the 312 nets that the change touched, and the frozen
-check finds 341 nets whose wires differ from the base. The two new flops
-joined chains 5 and 6, which grow from 469 to 470 flops.
+The stage rerouted the 437 nets that the change touched. The two new flops
+joined chain 7, which grows from 469 to 471 flops.
 
 =============================  ==========  ================================
-Goal                           Run 6       Specification
+Goal                           Run 14      Specification
 =============================  ==========  ================================
-Cells added or resized         173         at most 300
+Cells added or resized         269         at most 300
 Base cells moved               0 (0%)      at most 2%
 =============================  ==========  ================================
 
-The share moved is counted over the base's 63,196 placed cells. Every item
-of the frozen check held:
+The share moved is counted over the base's 60,643 placed cells. The frozen
+check held every item, with the two new flops and the 24 removed gates as
+its exceptions, which ``scripts/eco_frozen.py`` writes from the stage's list
+of changes into ``signoff/imr_eco.frozen.toml``. The worst setup slack of the
+revision is +19.5 ps at SS and its worst hold slack +6.4 ps at FF, against
++28.7 ps and +5.9 ps for the base. Equivalence proved the ECO layout's
+netlist equal to the ECO synthesis, the sign-off's RTL check held it to the
+patched RTL, and the bench ran every run against the model with the ECO
+option.
 
-=================================  ===========================================
-Frozen item                        Run 6
-=================================  ===========================================
-Pins                               no change
-Pin order                          no change
-Outline                            no change
-Clock tree                         no change beyond the two new flops, which
-                                   the exceptions list
-Placement of the base's cells      no change beyond the 22 removed gates,
-                                   which the exceptions list
-Grid on V7, M8, V8 and M9          no change on each layer
-Exceptions                         each matches a change
-=================================  ===========================================
-
-The grid below M8 shares its layers with signal wires, so it is not compared
-shape by shape. The sign-off's grid check found every supply pin and shape
-fed, and the static drop is 1.46% on the worst rail, as in the base. The
-layout check holds the keep-out, the pin edges, the routing layers and the
-chains of the ECO layout to the same targets as the base's. Equivalence
-proved the ECO layout's netlist equal to the ECO synthesis, the sign-off's
-RTL check held it to the patched RTL, and the bench ran every run against
-the model with the ECO option.
+In release 1.0 (run 6, made again in run 11) the timing on the global routes
+met, so nothing was sized, buffered or swapped: 173 cells were added, 22
+removed and none moved.

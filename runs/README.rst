@@ -29,4 +29,11 @@ Run  Commit   Stage      WNS     TNS      Hold   Overflow  DRC  Area (um2)  Reco
 10   aefe4f8  ECO        +23.8   0        +6.7   -         0    18272       ``10``
 11   e85d2ad  release    +25.5   0        +7.0   -         0    18261       ``11``
 11   e85d2ad  ECO        +23.8   0        +6.7   -         0    18272       ``11``
+12   e85d2ad  measure    -       -        -      -         -    -           ``12``
+13   2e0dc61  route      +22.7   0        +9.1   3         0    18050       ``13``
+14   2e0dc61  sign-off   +28.7   0        +5.9   -         0    18050       ``14``
+14   2e0dc61  ECO        +19.5   0        +6.4   -         0    18066       ``14``
+15   e59007c  release    +28.7   0        +5.9   -         0    18050       ``15``
+15   e59007c  ECO        +19.5   0        +6.4   -         0    18066       ``15``
+16   e59007c  DRC        -       -        -      -         0    -           ``16``
 ===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
