@@ -5,8 +5,7 @@ The rule deck draws 77 of the die's 384 windows. It ran with seeds 2 and 3
 on each revision, on the layouts of run 14, whose DEFs equal those of the
 release run (run 15), with the commands of ``make drc-review``. The first
 draw of the base ran under ``make drc-review``; the other three ran side by
-side with the same commands, each with its own folder, to finish within the
-session. ``scripts/drc_windows.py`` placed the windows on the grid.
+side with the same commands, each with its own folder, to save time. ``scripts/drc_windows.py`` placed the windows on the grid.
 
 ========  =====================  =====================  ================
 Draw      Base, new windows      ECO, new windows       Verdict
