@@ -71,7 +71,7 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
   $(OPENROAD) -exit -no_splash flow/picture.tcl > $(2).log 2>&1
 
 # early sign-off on the placed layout
-early_command = $(SIGNOFF) run signoff/imr.toml --early $(1) --out $(2)
+early_command = $(SIGNOFF) run signoff/$(LEVEL).toml -D build=$(BUILD) --early $(1) --out $(2)
 
 # netlist of a layout database, written by laypnr
 netlist_command = NETLIST_DB=$(1) NETLIST_FILE=$(2) \
