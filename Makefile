@@ -1,4 +1,19 @@
+# Speed grades: GRADE=850mhz (the default) or GRADE=1ghz. Each grade has its
+# own build folder and sign-off levels, and takes the same constraint files
+# with the core clock's period in ps as a variable.
+GRADE ?= 850mhz
+ifeq ($(GRADE),850mhz)
 BUILD ?= build
+LEVEL := imr
+export IMR_CLK_PERIOD := 1176
+else ifeq ($(GRADE),1ghz)
+BUILD ?= build/1ghz
+LEVEL := imr_1ghz
+export IMR_CLK_PERIOD := 1000
+else
+$(error GRADE is 850mhz or 1ghz, not $(GRADE))
+endif
+ECO_LEVEL := $(LEVEL)_eco
 
 include tools/flow.mk
 
@@ -10,7 +25,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place equiv early test units function layout-check ci checks reports signoff signoff-base release drc-review clean FORCE
+.PHONY: all synth floorplan place equiv early test units function layout-check ci checks reports signoff signoff-base release release-grade record drc-review clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -25,7 +40,7 @@ endef
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call inputs_changed,$@,$(SYNTH_INPUTS),$(call synth_command,$(RTL_FILES),$(FUNC_SDC),$(BUILD)/synth))
+	$(call inputs_changed,$@,$(SYNTH_INPUTS),IMR_CLK_PERIOD=$(IMR_CLK_PERIOD) $(call synth_command,$(RTL_FILES),$(FUNC_SDC),$(BUILD)/synth))
 
 $(BUILD)/synth/imr.v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
@@ -41,7 +56,7 @@ FLOORPLAN_INPUTS := $(BUILD)/synth/imr.v $(FUNC_SDC) flow/config.mk flow/floorpl
   $(wildcard flow/clock_gates.tcl) tools/flow.mk
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/imr.v FORCE
-	$(call inputs_changed,$@,$(FLOORPLAN_INPUTS))
+	$(call inputs_changed,$@,$(FLOORPLAN_INPUTS),IMR_CLK_PERIOD=$(IMR_CLK_PERIOD))
 
 $(BUILD)/floorplan/imr.def: $(BUILD)/floorplan/inputs.sha256
 	mkdir -p $(ORFS_RESULTS)
@@ -108,12 +123,12 @@ checks: $(BUILD)/final/imr.def
 
 # short excerpts of the last sign-off runs and checks for runs/reports, with
 # the build's and the checkout's paths made relative
-REPORT_SOURCES := signoff/imr.txt:imr-signoff signoff/imr_eco.txt:imr_eco-signoff \
-  checks/checks.txt:imr-checks final/clocks.rpt:imr-clocks
+REPORT_SOURCES := signoff/$(LEVEL).txt:$(LEVEL)-signoff signoff/$(ECO_LEVEL).txt:$(ECO_LEVEL)-signoff \
+  checks/checks.txt:$(LEVEL)-checks final/clocks.rpt:$(LEVEL)-clocks
 
 reports:
 	for pair in $(REPORT_SOURCES); do \
-	  sed -e 's|$(realpath $(BUILD))|build|g' -e 's|$(abspath $(BUILD))|build|g' -e 's|$(CURDIR)|.|g' \
+	  sed -e 's|$(realpath $(BUILD))|$(BUILD)|g' -e 's|$(abspath $(BUILD))|$(BUILD)|g' -e 's|$(CURDIR)|.|g' \
 	    $(BUILD)/$${pair%%:*} > runs/reports/$${pair#*:}.txt || exit 1; \
 	done
 	! grep -n '/var/\|/work/\|/root/\|/tmp/' runs/reports/*.txt
@@ -125,10 +140,14 @@ SIGNOFF_OPTIONS ?=
 
 signoff: signoff-base checks eco-signoff
 
-# the release run: both revisions to GDS and signed off at the release bars,
-# with their figures compared with the record, then the hand-off views of
-# each, read back
+# the release run: both revisions of both grades to GDS and signed off at the
+# release bars, with their figures compared with the record, then the
+# hand-off views of each, read back. One sign-off runs at a time.
 release:
+	$(MAKE) release-grade GRADE=850mhz
+	$(MAKE) release-grade GRADE=1ghz
+
+release-grade:
 	$(MAKE) signoff SIGNOFF_OPTIONS=--release
 	$(MAKE) views
 	$(MAKE) views-check
@@ -137,17 +156,22 @@ release:
 	$(MAKE) views-check REVISION=eco
 	$(MAKE) worst-paths REVISION=eco
 
+# the record run: renews runs/signoff.csv for the four levels
+record:
+	$(MAKE) signoff GRADE=850mhz SIGNOFF_OPTIONS=--record
+	$(MAKE) signoff GRADE=1ghz SIGNOFF_OPTIONS=--record
+
 # the rule deck on two more draws of windows, on each revision, after the
 # whole sign-off, and the windows covered in all (384 on the die)
 DRC_SEEDS ?= 2 3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-drc-review: $(BUILD)/final/imr.def $(BUILD)/eco/final/imr.def signoff/imr.power.toml signoff/imr_eco.frozen.toml
+drc-review: $(BUILD)/final/imr.def $(BUILD)/eco/final/imr.def signoff/imr.power.toml signoff/$(ECO_LEVEL).frozen.toml
 	for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF) run signoff/imr.toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/imr_seed$$seed || exit 1; \
-	  $(SIGNOFF) run signoff/imr_eco.toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/imr_eco_seed$$seed || exit 1; \
+	  $(SIGNOFF) run signoff/$(LEVEL).toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/$(LEVEL)_seed$$seed || exit 1; \
+	  $(SIGNOFF) run signoff/$(ECO_LEVEL).toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/$(ECO_LEVEL)_seed$$seed || exit 1; \
 	done
-	for name in imr imr_eco; do \
+	for name in $(LEVEL) $(ECO_LEVEL); do \
 	  $(KLAYOUT_PYTHON) scripts/drc_windows.py 233.28 24 $(BUILD)/signoff/$$name/drc \
 	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc/$${name}_seed$(seed)/drc) || exit 1; \
 	done

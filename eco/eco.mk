@@ -72,11 +72,11 @@ $(ECO_FINAL)/imr.def: $(BUILD)/final/imr.def $(ECO_PATCH_FILE) flow/eco.tcl tool
 eco-final: $(ECO_FINAL)/imr.def
 
 # the sign-off's frozen table, with the stage's added registers and removed cells as exceptions
-signoff/imr_eco.frozen.toml: $(ECO_FINAL)/imr.def scripts/eco_frozen.py
+signoff/$(ECO_LEVEL).frozen.toml: $(ECO_FINAL)/imr.def scripts/eco_frozen.py
 	$(PYTHON) scripts/eco_frozen.py $(ECO_FINAL)/cells.tsv $@
 
 # sign-off of the ECO layout, after the floorplan and scan checks on it
-eco-signoff: $(ECO_FINAL)/imr.def signoff/imr.power.toml signoff/imr_eco.frozen.toml
+eco-signoff: $(ECO_FINAL)/imr.def signoff/imr.power.toml signoff/$(ECO_LEVEL).frozen.toml
 	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(ECO_FINAL)/scan_chains.tsv
 	mkdir -p $(BUILD)/signoff
-	$(call kept,$(SIGNOFF) run signoff/imr_eco.toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/imr_eco,$(BUILD)/signoff/imr_eco.txt)
+	$(call kept,$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(ECO_LEVEL),$(BUILD)/signoff/$(ECO_LEVEL).txt)

@@ -159,7 +159,7 @@ views-check:
 	  --macro-libs '$(VIEW_MACRO_LIBS)' --jobs 2
 
 # worst paths of the routed block in mode func, setup at SS and hold at FF
-WORST_SIGNOFF = $(BUILD)/signoff/$(if $(filter eco,$(REVISION)),imr_eco,imr)
+WORST_SIGNOFF = $(BUILD)/signoff/$(if $(filter eco,$(REVISION)),$(ECO_LEVEL),$(LEVEL))
 
 worst-paths: $(VIEW_FINAL)/imr.def
 	$(PYTHON) scripts/worst_paths.py --netlist $(VIEW_FINAL)/imr.v --flow-spef $(VIEW_FINAL)/imr.spef \
@@ -183,4 +183,4 @@ clock-report: $(BUILD)/final/imr.def
 signoff-base: $(BUILD)/final/imr.def signoff/imr.power.toml
 	$(clock_report)
 	mkdir -p $(BUILD)/signoff
-	$(call kept,$(SIGNOFF) run signoff/imr.toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/imr,$(BUILD)/signoff/imr.txt)
+	$(call kept,$(SIGNOFF) run signoff/$(LEVEL).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(LEVEL),$(BUILD)/signoff/$(LEVEL).txt)
