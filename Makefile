@@ -192,7 +192,12 @@ function:
 	$(SIGNOFF) run signoff/imr.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
 
 # continuous integration: each step in turn, stopping at the first failure
-CI_STEPS := test units function place equiv early layout-check
+CI_STEPS := test units function place equiv early layout-check \
+  place-1ghz equiv-1ghz early-1ghz layout-check-1ghz
+
+# a step of the 1 GHz grade, in its own build folder
+%-1ghz:
+	$(MAKE) --no-print-directory $* GRADE=1ghz
 
 ci:
 	@passed=0; \

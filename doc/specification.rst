@@ -41,11 +41,19 @@ Clocks and modes
 =========  ===========  ========  ==============================================
 Clock      Frequency    Mode      Use
 =========  ===========  ========  ==============================================
-``clk``    850 MHz      func      the whole datapath and every macro
+``clk``    850 MHz or   func      the whole datapath and every macro
+           1 GHz
 ``hclk``   400 MHz      func      AHB-Lite registers and the fabric side of the
                                   configuration crossing
 both       100 MHz      shift     scan shift, ``scan_en`` and ``test_mode`` high
 =========  ===========  ========  ==============================================
+
+The block comes in two speed grades, which differ only in the period of
+``clk``: 1,176 ps at 850 MHz and 1,000 ps at 1 GHz. Both are built from one
+RTL and one set of constraint files, in which the period is a variable
+(``constraints/grade_1ghz.sdc`` sets it for 1 GHz). The core-clock port
+budgets keep the same share of the period in both grades (interface
+chapter), and ``hclk`` and the shift clocks are the same.
 
 ``clk`` and ``hclk`` are asynchronous. The only paths between them are the
 configuration fetch (a four-phase handshake through two-flop synchronizers,
@@ -78,9 +86,9 @@ Clock gating and scan
 Each unit's pipeline is gated by one ICG cell through the ``clock_gate``
 wrapper, enabled by the unit's activity or by reset, with ``scan_en`` as the
 test enable. Behind these, the layout adds an ICG cell of its own to every
-group of at least 12 flops whose input logic holds their value whenever one
-net of it is at one level. That net is the gate's enable, and the unit
-gate's test enable is its test enable. The input logic stays as it is, so
+group of at least 8 flops whose input logic holds their value whenever one
+net of it, or each of two, is at one level. Those nets make the gate's
+enable, and the unit gate's test enable is its test enable. The input logic stays as it is, so
 every flop holds the same value in every cycle, and the gate only removes
 the clock edges at which the flop would reload itself.
 
@@ -117,8 +125,9 @@ Power
 
 The static IR drop must stay within 2% on each rail. The analysis takes the
 macro powers of the specification (3 mW for each source buffer, 2 mW for
-each line SRAM and levels buffer, 1.5 mW for each FIFO) and feeds each rail at
-the chip's bump array over the block (16 um pads on a 50 um pitch).
+each line SRAM and levels buffer, 1.5 mW for each FIFO at 850 MHz, and
+3.53, 2.36 and 1.77 mW at 1 GHz) and feeds each rail at the chip's bump
+array over the block (16 um pads on a 50 um pitch).
 
 Functional change
 -----------------
@@ -129,3 +138,34 @@ zeroed and its coded-block flag cleared. Because the coded-block flag alone
 decides whether reconstruction adds the residual and whether the levels link
 carries the block, the change is made on the flag in cycle 19 of the loop
 and adds no cycle. Both revisions are delivered.
+
+Release targets
+---------------
+
+Each release adds targets of its own to those above. They apply to both
+revisions unless stated otherwise.
+
+=======  ==============================  =====================================
+Release  Target                          Limit
+=======  ==============================  =====================================
+1.1      hold-repair cells               at most 1,500 a revision
+1.1      power, workload at TT           5% below release 1.0 (59.94 mW base,
+                                         59.95 mW ECO)
+1.1      standard-cell area              below release 1.0's 8,968.7 um2
+1.1      outline, macros, pins, keep-    those of release 1.0
+         out and grid
+1.2      1 GHz grade                     both revisions signed off at 1 GHz
+                                         in the 850 MHz outline, with SLVT
+                                         at most 35% of the cells
+1.2      hold at every SRAM data,        at least +10 ps at FF, all four
+         address and enable pin          levels
+1.2      hold-repair cells               at most 1,500 a level
+1.2      ECO timing in the views         positive setup slack with margin in
+                                         the flow's own extraction, which the
+                                         views carry
+1.2      850 MHz levels                  the release 1.1 targets
+=======  ==============================  =====================================
+
+Hold at the SRAM pins is held above the others because the memories have
+typical views only, and a chip that times the block flat has read hold 4 to
+6 ps worse than the block alone on this kit.
