@@ -222,6 +222,7 @@ FORCE:
 
 include eco/eco.mk
 -include flow/stages.mk
+include flow/classes.mk
 
 # the README's layout picture, reduced from the final layout's
 doc/images/imr.png: $(BUILD)/final/imr.png
