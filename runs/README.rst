@@ -36,4 +36,6 @@ Run  Commit   Stage      WNS     TNS      Hold   Overflow  DRC  Area (um2)  Reco
 15   e59007c  release    +28.7   0        +5.9   -         0    18050       ``15``
 15   e59007c  ECO        +19.5   0        +6.4   -         0    18066       ``15``
 16   e59007c  DRC        -       -        -      -         0    -           ``16``
+17   656f839  placement  -80.5   -1409.4  -      -         -    18536       ``17``
+17   656f839  sign-off   +22.3   0        +4.3   -         0    18852       ``17``
 ===  =======  =========  ======  =======  =====  ========  ===  ==========  ======

@@ -95,7 +95,7 @@ reason = "the QP holds still while the request is high, and the fabric takes it 
 
 [power]
 mode = "func"
-workload = "test=workload,eco,period_ns=1.0"
+workload = "+test=workload +eco +period_ns=1.0"
 
 [[mutants.keep]]
 module = "mode_mapper"
