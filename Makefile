@@ -118,13 +118,15 @@ checks: $(BUILD)/final/imr.def
 	  scripts/reset_xcheck $(BUILD)/final/imr.v --work $(CHECKS)/reset_netlist && \
 	  scripts/reset_xcheck --rtl --work $(CHECKS)/reset_rtl && \
 	  scripts/slvt_share $(BUILD)/final/imr.def && \
+	  $(PYTHON) scripts/memory_hold.py $(BUILD)/signoff/$(LEVEL) && \
 	  $(PYTHON) scripts/check_layout.py $(BUILD)/final/imr.def --config flow/config.mk --chains $(CHAIN_REPORT) && \
 	  scripts/compare_rtl --work $(CHECKS)/compare,$(CHECKS)/checks.txt)
 
 # short excerpts of the last sign-off runs and checks for runs/reports, with
 # the build's and the checkout's paths made relative
 REPORT_SOURCES := signoff/$(LEVEL).txt:$(LEVEL)-signoff signoff/$(ECO_LEVEL).txt:$(ECO_LEVEL)-signoff \
-  checks/checks.txt:$(LEVEL)-checks final/clocks.rpt:$(LEVEL)-clocks
+  checks/checks.txt:$(LEVEL)-checks checks/eco_memory_hold.txt:$(ECO_LEVEL)-memory-hold \
+  final/clocks.rpt:$(LEVEL)-clocks
 
 reports:
 	for pair in $(REPORT_SOURCES); do \

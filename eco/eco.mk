@@ -80,3 +80,5 @@ eco-signoff: $(ECO_FINAL)/imr.def signoff/imr.power.toml signoff/$(ECO_LEVEL).fr
 	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(ECO_FINAL)/scan_chains.tsv
 	mkdir -p $(BUILD)/signoff
 	$(call kept,$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(ECO_LEVEL),$(BUILD)/signoff/$(ECO_LEVEL).txt)
+	mkdir -p $(BUILD)/checks
+	$(call kept,$(PYTHON) scripts/memory_hold.py $(BUILD)/signoff/$(ECO_LEVEL),$(BUILD)/checks/eco_memory_hold.txt)

@@ -22,13 +22,21 @@ export HOLD_SLACK_MARGIN = 2
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Hold cells may not take a path's setup slack below this, in ps, so that the
-# leakage recovery keeps its 20 ps floor at SS.
-export HOLD_SETUP_FLOOR = 20
+# leakage recovery keeps its 25 ps floor at SS.
+export HOLD_SETUP_FLOOR = 25
 
 # After routing, hold is mended on the extracted wires where an endpoint still
 # misses this margin, in ps. It covers the largest spread measured between
 # the flow's extraction and the sign-off's, 8.7 ps (runs/13-recovery.rst).
 export MEND_HOLD_MARGIN = 9
+
+# The SRAM data, address and enable pins are mended to a margin of their own,
+# in ps. A chip's flat timing has read hold there 4 to 6 ps worse than the
+# block alone, so the block keeps 10 ps at the sign-off. On release 1.1 the
+# sign-off read up to 6.6 ps less than the flow's extraction at an SRAM pin
+# under 20 ps (scripts/hold_spread.py), and the new hold cells' own wires
+# take about a ps more. The ECO stage keeps this margin where it swaps cells.
+export MEND_MEMORY_HOLD_MARGIN = 18
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route.tcl

@@ -24,9 +24,49 @@ proc violations {report} {
   return $count
 }
 
+# SRAM inputs and the clock pins that they are checked against
+set memory_inputs {}
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set inputs {}
+  set clocks {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin is_clock]} {
+      lappend clocks $pin
+    } else {
+      lappend inputs $pin
+    }
+  }
+  lappend memory_inputs {*}$inputs
+  foreach clock $clocks {
+    lappend memory_clocks [list $clock $inputs]
+  }
+}
+
+proc worst_hold {pins} {
+  set worst inf
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set margin $::env(MEND_HOLD_MARGIN)
+set memory_margin $::env(MEND_MEMORY_HOLD_MARGIN)
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
+set memory_before [worst_hold $memory_inputs]
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -format end -digits 1 > $report_dir/hold_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical_before.rpt
@@ -47,7 +87,7 @@ foreach net [$block getNets] {
 }
 set added 0
 set changed 0
-if {$hold_before < $margin || $electrical_before > 0} {
+if {$hold_before < $margin || $memory_before < $memory_margin || $electrical_before > 0} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -57,9 +97,36 @@ if {$hold_before < $margin || $electrical_before > 0} {
   }
   global_route -start_incremental
   repair_design -verbose
+
+  # The SRAM inputs are repaired to their own margin in the same pass: the
+  # hold uncertainty of each SRAM clock pin goes up by the difference, for the
+  # repair alone. A pin's uncertainty replaces its clock's, which the timer
+  # does not report, so the clock's is read off the inputs' slack with the
+  # pin's uncertainty at zero.
+  foreach entry $memory_clocks {
+    lassign $entry clock inputs
+    set slacks {}
+    foreach pin $inputs {
+      lappend slacks [get_property $pin slack_min]
+    }
+    set_clock_uncertainty -hold 0 $clock
+    set uncertainty 0
+    foreach pin $inputs slack $slacks {
+      if {$slack < inf} {
+        set uncertainty [expr {max($uncertainty, [get_property $pin slack_min] - $slack)}]
+      }
+    }
+    set_clock_uncertainty -hold [expr {$uncertainty + $memory_margin - $margin}] $clock
+  }
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
   repair_timing -hold -setup_margin $::env(HOLD_SETUP_FLOOR) -hold_margin $margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
   set_dont_use $::env(HOLD_BUFFER_CELLS)
+  foreach entry $memory_clocks {
+    unset_clock_uncertainty -hold [lindex $entry 0]
+  }
+
+  # a hold cell that the repair put on a long wire
+  repair_design -verbose
   foreach inst $locked {
     if {[dict exists $cells_before [$inst getName]] &&
         [lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
@@ -117,6 +184,7 @@ foreach corner $::env(CORNERS) {
 }
 set setup_after [sta::worst_slack -max]
 set hold_after [sta::worst_slack -min]
+set memory_after [worst_hold $memory_inputs]
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -format end -digits 1 > $report_dir/hold_after.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical_after.rpt
@@ -130,6 +198,7 @@ if {[file exists $report_dir/drc.rpt]} {
 }
 set summary [open $report_dir/mend.rpt w]
 puts $summary "hold margin, ps\t$margin"
+puts $summary "hold margin at SRAM inputs, ps\t$memory_margin"
 puts $summary "cells added\t$added"
 puts $summary "cells resized or moved\t$changed"
 puts $summary "slew violations before\t$electrical_before"
@@ -139,8 +208,10 @@ puts $summary "worst setup slack before, ps\t[format %.1f $setup_before]"
 puts $summary "worst setup slack after, ps\t[format %.1f $setup_after]"
 puts $summary "worst hold slack before, ps\t[format %.1f $hold_before]"
 puts $summary "worst hold slack after, ps\t[format %.1f $hold_after]"
+puts $summary "worst hold slack at SRAM inputs before, ps\t[format %.1f $memory_before]"
+puts $summary "worst hold slack at SRAM inputs after, ps\t[format %.1f $memory_after]"
 close $summary
-puts "mend: $added cells added, $changed changed, slew violations $electrical_before -> $electrical_after, hold [format %.1f $hold_before] -> [format %.1f $hold_after] ps, setup [format %.1f $setup_before] -> [format %.1f $setup_after] ps, $violations router violations"
+puts "mend: $added cells added, $changed changed, slew violations $electrical_before -> $electrical_after, hold [format %.1f $hold_before] -> [format %.1f $hold_after] ps, at SRAM inputs [format %.1f $memory_before] -> [format %.1f $memory_after] ps, setup [format %.1f $setup_before] -> [format %.1f $setup_after] ps, $violations router violations"
 if {$violations > 0} {
   error "mend: $violations router violations"
 }
