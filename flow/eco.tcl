@@ -539,8 +539,33 @@ proc faster_master {name} {
   return ""
 }
 
-proc speed_up_paths {target} {
+# setup shortfall under the target, summed over the given ends
+proc shortfall {ends target} {
+  set total 0.0
+  foreach pin $ends {
+    set slack [get_property $pin slack_max]
+    if {$slack < $target} {
+      set total [expr {$total + $target - $slack}]
+    }
+  }
+  return $total
+}
+
+# a cell that is new or already changed costs nothing more of the limit
+proc changed {inst} {
+  global base_cells
+  set name [$inst getName]
+  return [expr {![dict exists $base_cells $name] || [lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]}]
+}
+
+proc speed_up_paths {target budget} {
   global vt_swaps
+  set hold_floor $::env(MEND_MEMORY_HOLD_MARGIN)
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$target + 15}] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+  }
   set refused [dict create]
   for {set step 0} {$step < 1000} {incr step} {
     set path [lindex [find_timing_paths -path_delay max -scenes slow -slack_max $target -group_path_count 1] 0]
@@ -549,38 +574,59 @@ proc speed_up_paths {target} {
     }
     set endpoint [get_property $path endpoint]
     set slack [get_property $endpoint slack_max]
-    set best ""
-    set best_delay 0
+
+    # the cells of most delay on the path that can go one flavour faster
+    set candidates {}
     set previous ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
       if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
         set inst [get_property $pin instance]
-        set name [get_full_name $inst]
-        set delay [expr {$arrival - $previous}]
-        if {$delay > $best_delay && ![dict exists $refused $name] &&
-            [faster_master [get_property $inst ref_name]] ne "" &&
-            ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
-          set best $inst
-          set best_delay $delay
+        set cell [sta::sta_to_db_inst $inst]
+        if {![dict exists $refused [$cell getName]] && [faster_master [get_property $inst ref_name]] ne "" &&
+            ![$cell isDoNotTouch] && ([changed $cell] || $budget > 0)} {
+          lappend candidates [list $inst $pin [expr {$arrival - $previous}]]
         }
       }
       set previous $arrival
     }
+    set candidates [lrange [lsort -real -decreasing -index 2 $candidates] 0 7]
+
+    # Each is tried in turn, and the one that most reduces the shortfall of
+    # all ends near the target goes in, since many ends share a cone. A swap
+    # that takes the hold through the cell under the SRAM inputs' margin, or
+    # does not help the worst end, is not taken.
+    set before [shortfall $ends $target]
+    set best ""
+    set best_gain 0.0
+    foreach candidate $candidates {
+      lassign $candidate inst pin
+      set from [get_property $inst ref_name]
+      set hold [get_property $pin slack_min]
+      replace_cell $inst [faster_master $from]
+      set gain [expr {$before - [shortfall $ends $target]}]
+      set hold_after [get_property $pin slack_min]
+      if {[get_property $endpoint slack_max] <= $slack || ($hold_after < $hold_floor && $hold_after < $hold)} {
+        dict set refused [[sta::sta_to_db_inst $inst] getName] 1
+      } elseif {$gain > $best_gain} {
+        set best $inst
+        set best_gain $gain
+      }
+      replace_cell $inst $from
+    }
     if {$best eq ""} {
       break
     }
-    set from [get_property $best ref_name]
-    replace_cell $best [faster_master $from]
-    if {[get_property $endpoint slack_max] <= $slack} {
-      replace_cell $best $from
-      dict set refused [get_full_name $best] 1
-    } else {
-      dict set vt_swaps [get_full_name $best] 1
+    set cell [sta::sta_to_db_inst $best]
+    if {![changed $cell]} {
+      incr budget -1
     }
+    replace_cell $best [faster_master [get_property $best ref_name]]
+    dict set vt_swaps [$cell getName] 1
   }
-  puts "eco: [dict size $vt_swaps] cells swapped to a faster flavour, worst setup slack [format %.1f [sta::worst_slack -max]]"
+  puts "eco: [dict size $vt_swaps] cells swapped to a faster flavour, $budget more could change,\
+    worst setup slack [format %.1f [sta::worst_slack -max]]"
 }
 set vt_swaps [dict create]
 
@@ -678,16 +724,22 @@ foreach name $locked {
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 
 # The base's leakage recovery left its cells slower wherever there was slack,
-# so paths that the change loads can miss. On the extracted wires, the cell
-# of most delay on the worst path goes one flavour faster, which keeps its
-# footprint and wires, and a swap that gains nothing is taken back. The aim
-# of 5 ps covers the spread between this extraction and the sign-off's.
+# so paths that the change loads can miss. On the extracted wires, cells of
+# the worst path go one flavour faster, which keeps their footprint and wires.
+# The hand-off views carry this extraction, so the aim is the base's own
+# floor, 25 ps, which is well over the most that the sign-off has read under
+# it at an endpoint (3.1 ps on release 1.1). The swaps stop at the ECO's limit
+# of 300 cells added or resized.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $report_dir/routed.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $report_dir/routed.spef
 }
-speed_up_paths 5.0
+set changes 0
+foreach inst [$block getInsts] {
+  incr changes [changed $inst]
+}
+speed_up_paths 25.0 [expr {300 - $changes}]
 file delete $report_dir/routed.spef
 filler_placement $::env(FILL_CELLS)
 global_connect
