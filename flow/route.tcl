@@ -24,6 +24,16 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# A setup repair that is kept also pads hold, with plain buffers, since the
+# hold buffers are barred then. At 1 GHz that left 948 of them, so they come
+# out again and the hold repair below does that work with the hold buffers.
+set setup_hold_cells [get_cells -quiet hold*]
+if {[llength $setup_hold_cells]} {
+  puts "[llength $setup_hold_cells] hold cells of the setup repair taken out"
+  remove_buffers $setup_hold_cells
+  estimate_parasitics -global_routing
+}
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 foreach round {1 2} {
   repair_timing -hold -setup_margin $::env(HOLD_SETUP_FLOOR) -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
