@@ -4,17 +4,17 @@
 # grade's file sets ::imr_clk_period first (the sign-off reads it ahead of this
 # one) or the flow sets IMR_CLK_PERIOD. The core-clock port budgets keep the
 # 850 MHz grade's share of the period, rounded up to the picosecond.
+set clk_period 1176
+if {[info exists ::env(IMR_CLK_PERIOD)]} {
+  set clk_period $::env(IMR_CLK_PERIOD)
+}
 if {[info exists ::imr_clk_period]} {
   set clk_period $::imr_clk_period
-} elseif {[info exists ::env(IMR_CLK_PERIOD)]} {
-  set clk_period $::env(IMR_CLK_PERIOD)
-} else {
-  set clk_period 1176
 }
+set ::clk_period $clk_period
 proc imr_share {ps_at_1176} {
   return [expr {($ps_at_1176 * $::clk_period + 1175) / 1176}]
 }
-set ::clk_period $clk_period
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -35,6 +35,20 @@ proc substitute {command} {
       incr at
       continue
     }
+    if {$char eq "\[" && $depth == 0 && [regexp -start [expr {$at + 1}] {\A([A-Za-z_][A-Za-z0-9_]*)} $command -> verb]
+        && $verb in $::own_procs} {
+      set close [string first "\]" $command $at]
+      if {$close < 0} {
+        fail "unclosed bracket in: $command"
+      }
+      set call [substitute [string range $command $at+1 $close-1]]
+      if {[catch {uplevel #0 $call} result] || ![regexp {^[-+0-9.]+$} $result]} {
+        fail "cannot evaluate \[$call\] in: $command"
+      }
+      append out $result
+      set at $close
+      continue
+    }
     if {$char eq "\{"} {
       if {$depth == 0 && [string range $command $at $at+2] eq "\{*\}"} {
         if {[string index $command $at+3] ne "\$"} {
@@ -104,9 +118,28 @@ proc rewrite {text} {
       continue
     }
 
-    if {$verb eq "set"} {
-      if {![regexp {^set\s+([A-Za-z_][A-Za-z0-9_]*)\s+(.+)$} $command -> name word]} {
+    if {$verb eq "proc"} {
+      if {[llength $command] != 4 || [catch {uplevel #0 $command}]} {
         fail "cannot read: $command"
+      }
+      lappend ::own_procs [lindex $command 1]
+      continue
+    }
+
+    if {$verb eq "set"} {
+      if {![regexp {^set\s+(?:::)?([A-Za-z_][A-Za-z0-9_]*)\s+(.+)$} $command -> name word]} {
+        fail "cannot read: $command"
+      }
+      if {[regexp {^\$::env\(([A-Za-z_][A-Za-z0-9_]*)\)$} $word -> variable]} {
+        if {![info exists ::env($variable)]} {
+          fail "$variable is not set: $command"
+        }
+        set word $::env($variable)
+      } elseif {[regexp {^\$::([A-Za-z_][A-Za-z0-9_]*)$} $word -> variable]} {
+        if {![dict exists $values $variable]} {
+          fail "no value for \$::$variable in: $command"
+        }
+        set word [dict get $values $variable]
       }
       if {[regexp {^\[at_mean_arrival\s+(\S+)\]$} $word -> clock]} {
         if {![dict exists $reference $clock]} {
@@ -123,6 +156,9 @@ proc rewrite {text} {
       }
       dict set values $name $word
       dict set expanded $name 0
+      if {[regexp {^[-+0-9.]+$} $word]} {
+        uplevel #0 [list set ::$name $word]
+      }
       continue
     }
 
@@ -174,6 +210,7 @@ close $channel
 
 set values {}
 set expanded {}
+set own_procs {}
 set out [open $out_file.new w]
 rewrite [string trimright $text \n]
 close $out

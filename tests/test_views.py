@@ -16,11 +16,14 @@ import worst_paths  # noqa: E402
 needs_tclsh = pytest.mark.skipif(shutil.which("tclsh") is None, reason="tclsh is not installed")
 
 
-def view_sdc(sdc, reference, out, free=None):
+def view_sdc(sdc, reference, out, free=None, period=None):
     env = dict(os.environ)
     env.pop("SCAN_ENABLE_FREE", None)
+    env.pop("IMR_CLK_PERIOD", None)
     if free is not None:
         env["SCAN_ENABLE_FREE"] = free
+    if period is not None:
+        env["IMR_CLK_PERIOD"] = period
     return subprocess.run(["tclsh", str(ROOT / "scripts/view_sdc.tcl"), str(sdc), str(reference), str(out)],
                           capture_output=True, text=True, env=env)
 
@@ -40,6 +43,34 @@ def test_view_sdc_follows_the_condition(tmp_path):
     result = view_sdc(CASES / "view_sdc/mode.sdc", CASES / "view_sdc/reference.txt", out, free="1")
     assert result.returncode == 0, result.stderr
     assert "set_case_analysis" not in out.read_text()
+
+
+@needs_tclsh
+@pytest.mark.parametrize("period, lines", [
+    (None, ["create_clock -name clk -period 1176 [get_ports clk]", "-max 470 [get_ports {data[*] valid}]",
+            "set_max_delay 1176 -from"]),
+    ("1000", ["create_clock -name clk -period 1000 [get_ports clk]", "-max 400 [get_ports {data[*] valid}]",
+              "set_max_delay 1000 -from"]),
+])
+def test_view_sdc_takes_the_grade_period(tmp_path, period, lines):
+    out = tmp_path / "grade.sdc"
+    result = view_sdc(CASES / "view_sdc/grade.sdc", CASES / "view_sdc/reference.txt", out, period=period)
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    for line in lines:
+        assert line in text
+    assert "imr_share" not in text and "$clk_period" not in text
+    assert check_views.plain_sdc_faults(out) == []
+
+
+@needs_tclsh
+def test_view_sdc_refuses_an_unknown_call(tmp_path):
+    sdc = tmp_path / "bad.sdc"
+    sdc.write_text((CASES / "view_sdc/grade.sdc").read_text() + "set_load [imr_share nothing] [all_outputs]\n")
+    result = view_sdc(sdc, CASES / "view_sdc/reference.txt", tmp_path / "out.sdc")
+    assert result.returncode == 1
+    assert "cannot evaluate" in result.stderr
+    assert not (tmp_path / "out.sdc").exists()
 
 
 @needs_tclsh
