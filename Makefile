@@ -154,9 +154,11 @@ release-grade:
 	$(MAKE) views
 	$(MAKE) views-check
 	$(MAKE) worst-paths
+	$(MAKE) port-hold
 	$(MAKE) views REVISION=eco
 	$(MAKE) views-check REVISION=eco
 	$(MAKE) worst-paths REVISION=eco
+	$(MAKE) port-hold REVISION=eco
 
 # the record run: renews runs/signoff.csv for the four levels
 record:

@@ -1,6 +1,6 @@
 ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/imr/base
 
-.PHONY: cts route mend recover final views views-check worst-paths signoff power-sources clock-report
+.PHONY: cts route mend recover final views views-check worst-paths port-hold signoff power-sources clock-report
 
 # clock tree, with the repair that waits for it
 CTS_INPUTS := $(BUILD)/place/imr.def $(FUNC_SDC) flow/config.mk flow/backend.mk flow/cts.tcl \
@@ -166,6 +166,16 @@ worst-paths: $(VIEW_FINAL)/imr.def
 	  --signoff $(WORST_SIGNOFF) --sdc $(FUNC_SDC) --work $(BUILD)/worst_paths/$(REVISION) --openroad $(OPENROAD) \
 	  --lefs '$(VIEW_KIT_LEFS)' --slow-libs '$(VIEW_SLOW_LIBS)' --fast-libs '$(VIEW_FAST_LIBS)' \
 	  --macro-libs '$(VIEW_MACRO_LIBS)'
+
+# worst hold at FF of each link's ports, on the sign-off's parasitics
+port-hold: $(VIEW_FINAL)/imr.def
+	mkdir -p $(BUILD)/worst_paths/$(REVISION)
+	SCAN_ENABLE_FREE=0 HOLD_LEFS='$(VIEW_KIT_LEFS)' HOLD_LIBS='$(VIEW_FAST_LIBS) $(VIEW_MACRO_LIBS)' \
+	  HOLD_NETLIST=$(VIEW_FINAL)/imr.v HOLD_SPEF=$(WORST_SIGNOFF)/parasitics/FF.spef HOLD_SDC=$(FUNC_SDC) \
+	  HOLD_REPORT=$(BUILD)/worst_paths/$(REVISION)/port_hold.tsv \
+	  $(OPENROAD) -exit -no_splash scripts/port_hold.tcl > $(BUILD)/worst_paths/$(REVISION)/port_hold.log 2>&1 \
+	  || { tail $(BUILD)/worst_paths/$(REVISION)/port_hold.log; exit 1; }
+	cat $(BUILD)/worst_paths/$(REVISION)/port_hold.tsv
 
 # supply feed points of the bump array, committed for the sign-off run
 signoff/imr.power.toml: $(BUILD)/final/imr.def scripts/power_sources.py
