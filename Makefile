@@ -231,15 +231,15 @@ include eco/eco.mk
 include flow/classes.mk
 
 # the README's layout picture, reduced from the final layout's
-doc/images/imr.png: $(BUILD)/final/imr.png
+doc/images/$(LEVEL).png: $(BUILD)/final/imr.png
 	mkdir -p doc/images
 	convert $< -resize 640x -colors 64 -strip $@
 
-picture: doc/images/imr.png
+picture: doc/images/$(LEVEL).png
 
 # the ECO revision's layout picture, for its run record
-doc/images/imr_eco.png: $(BUILD)/eco/final/imr.png
+doc/images/$(ECO_LEVEL).png: $(BUILD)/eco/final/imr.png
 	mkdir -p doc/images
 	convert $< -resize 640x -colors 64 -strip $@
 
-picture-eco: doc/images/imr_eco.png
+picture-eco: doc/images/$(ECO_LEVEL).png
