@@ -25,7 +25,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place equiv early test units function layout-check ci checks reports signoff signoff-base release release-grade record drc-review clean FORCE
+.PHONY: all synth floorplan place equiv early test units function layout-check ci checks reports signoff signoff-base release release-grade release-views record drc-review clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -144,21 +144,30 @@ signoff: signoff-base checks eco-signoff
 
 # the release run: both revisions of both grades to GDS and signed off at the
 # release bars, with their figures compared with the record, then the
-# hand-off views of each, read back. One sign-off runs at a time.
+# hand-off views of each, read back. The layouts of the two grades are built
+# side by side, and the views and own checks of a grade are made while its
+# ECO revision is signed off. One sign-off runs at a time.
 release:
+	$(MAKE) -j2 layouts-850mhz layouts-1ghz
 	$(MAKE) release-grade GRADE=850mhz
 	$(MAKE) release-grade GRADE=1ghz
 
+layouts-%:
+	$(MAKE) -j1 final eco-final GRADE=$*
+
 release-grade:
-	$(MAKE) signoff SIGNOFF_OPTIONS=--release
-	$(MAKE) views
-	$(MAKE) views-check
-	$(MAKE) worst-paths
-	$(MAKE) port-hold
-	$(MAKE) views REVISION=eco
-	$(MAKE) views-check REVISION=eco
-	$(MAKE) worst-paths REVISION=eco
-	$(MAKE) port-hold REVISION=eco
+	$(MAKE) -j1 signoff-base SIGNOFF_OPTIONS=--release
+	$(MAKE) -j3 checks eco-signoff release-views SIGNOFF_OPTIONS=--release
+	$(MAKE) -j1 worst-paths REVISION=eco
+	$(MAKE) -j1 port-hold REVISION=eco
+
+release-views:
+	$(MAKE) -j1 views
+	$(MAKE) -j1 views-check
+	$(MAKE) -j1 worst-paths
+	$(MAKE) -j1 port-hold
+	$(MAKE) -j1 views REVISION=eco
+	$(MAKE) -j1 views-check REVISION=eco
 
 # the record run: renews runs/signoff.csv for the four levels
 record:
