@@ -17,21 +17,21 @@ Placement
 The placed layout missed by 80.5 ps (the flow's own report read 81.0 ps),
 with 94 failing endpoints. Worst path of each class:
 
-===========================  =======  =====  =====  ======  =====  =====  ========  =======
-Class                        Slack    Fail   Depth  Launch  Cells  Wire   L/R/SLVT  Fan-out
-===========================  =======  =====  =====  ======  =====  =====  ========  =======
-edge_store to intra_pred     -24.9    62     32     116.0   833.5  5.4    10/0/22   5
-mb_ctrl.dc_term to fwd_xform +16.0    0      21     81.9    821.9  2.8    14/5/2    3
-requant s3_rate_len to s4    +13.2    0      31     64.0    839.9  5.1    11/0/20   8
-into satd                    -21.3    6      15     114.0   818.6  11.0   7/6/2     4
-winning mode to predictors   +139.0   0      13     105.2   675.1  16.8   1/11/1    30
-rec_ready                    -18.1    2      13     589.9   339.4  13.2   0/0/13    6
-lvl_ready                    +52.2    0      12     482.0   335.1  53.5   1/0/11    5
-iedge_* into line SRAMs      -11.3    7      14     456.7   368.9  100.7  0/1/13    27
-memory reads                 +385.4   0      3      239.8   257.8  42.5   0/3/0     2
-memory writes (= iedge)      -11.3    7      14     456.7   368.9  100.7  0/1/13    27
-worst of clk                 -80.5    94     25     147.7   863.6  2.2    16/0/9    9
-===========================  =======  =====  =====  ======  =====  =====  ========  =======
+============================  =======  =====  =====  ======  =====  =====  ========  =======
+Class                         Slack    Fail   Depth  Launch  Cells  Wire   L/R/SLVT  Fan-out
+============================  =======  =====  =====  ======  =====  =====  ========  =======
+edge_store to intra_pred      -24.9    62     32     116.0   833.5  5.4    10/0/22   5
+mb_ctrl.dc_term to fwd_xform  +16.0    0      21     81.9    821.9  2.8    14/5/2    3
+requant s3_rate_len to s4     +13.2    0      31     64.0    839.9  5.1    11/0/20   8
+into satd                     -21.3    6      15     114.0   818.6  11.0   7/6/2     4
+winning mode to predictors    +139.0   0      13     105.2   675.1  16.8   1/11/1    30
+rec_ready                     -18.1    2      13     589.9   339.4  13.2   0/0/13    6
+lvl_ready                     +52.2    0      12     482.0   335.1  53.5   1/0/11    5
+iedge_* into line SRAMs       -11.3    7      14     456.7   368.9  100.7  0/1/13    27
+memory reads                  +385.4   0      3      239.8   257.8  42.5   0/3/0     2
+memory writes (= iedge)       -11.3    7      14     456.7   368.9  100.7  0/1/13    27
+worst of clk                  -80.5    94     25     147.7   863.6  2.2    16/0/9    9
+============================  =======  =====  =====  ======  =====  =====  ========  =======
 
 Times are in ps. Depth counts the cells between start and end, launch is
 the clock-to-output delay (for a port, its input delay and driving cell),
@@ -76,18 +76,18 @@ that of release 1.1.
 
 Routed, with the flow's extraction and the built tree, every class meets:
 
-===========================  =======  =====  =====  ========
-Class                        Slack    Depth  Cells  L/R/SLVT
-===========================  =======  =====  =====  ========
-edge_store to intra_pred     +25.1    26     806.0  3/4/19
-mb_ctrl.dc_term to fwd_xform +25.1    19     774.1  7/8/4
-requant s3_rate_len to s4    +25.3    26     789.2  2/5/19
-into satd                    +25.0    19     812.4  3/14/2
-winning mode to predictors   +52.3    14     760.4  2/12/0
-rec_ready                    +26.6    9      269.9  3/2/4
-lvl_ready                    +26.6    11     370.4  2/2/7
-iedge_* into line SRAMs      +18.7    7      370.8  1/6/0
-===========================  =======  =====  =====  ========
+============================  =======  =====  =====  ========
+Class                         Slack    Depth  Cells  L/R/SLVT
+============================  =======  =====  =====  ========
+edge_store to intra_pred      +25.1    26     806.0  3/4/19
+mb_ctrl.dc_term to fwd_xform  +25.1    19     774.1  7/8/4
+requant s3_rate_len to s4     +25.3    26     789.2  2/5/19
+into satd                     +25.0    19     812.4  3/14/2
+winning mode to predictors    +52.3    14     760.4  2/12/0
+rec_ready                     +26.6    9      269.9  3/2/4
+lvl_ready                     +26.6    11     370.4  2/2/7
+iedge_* into line SRAMs       +18.7    7      370.8  1/6/0
+============================  =======  =====  =====  ========
 
 Most classes end at the leakage recovery's 25 ps floor. The worst path is
 now the inter-edge port into a line SRAM, which carries five hold buffers
