@@ -2,12 +2,14 @@ Integration notes
 =================
 
 IMR is delivered as a hard block for the transcoder chip, which places four
-instances. Two revisions are delivered until picture-quality approval
-chooses between them: the base and the ECO revision of the Functional ECO
-notes. They share the outline, pins, macros, keep-out, grid and clock tree.
-This chapter lists what the chip receives and what it must provide. Figures
-are those of release 1.1 and come from run 15, the release run, which signed
-off both revisions from a fresh clone. Its layouts equal those of run 14.
+instances. It comes in two speed grades, 850 MHz and 1 GHz, and in each
+grade two revisions are delivered until picture-quality approval chooses
+between them: the base and the ECO revision of the Functional ECO notes. The
+four levels share the outline, pins, macros, keep-out and grid, and the two
+revisions of a grade share the clock tree. This chapter lists what the chip
+receives and what it must provide. Figures are those of release 1.2 and
+come from run 20, the release run, which built all four levels from a fresh
+clone.
 
 Building
 --------
@@ -37,6 +39,13 @@ Target                       Revision  Builds
 ``make signoff``             both      both sign-offs, and the project's own
                                        checks on the base
 ===========================  ========  ========================================
+
+These build the 850 MHz grade. With ``GRADE=1ghz`` each target builds the
+1 GHz grade instead, into ``build/1ghz/`` and against the levels
+``imr_1ghz`` and ``imr_1ghz_eco`` (``make views GRADE=1ghz`` writes
+``build/1ghz/views/base/``). The two grades share the RTL, the outline, the
+pins, the macros, the keep-out and the grid, and differ in their netlists
+and layouts.
 
 Views
 -----
@@ -89,46 +98,63 @@ views as a cell of a small top.
 
 The parasitics views come from the layout flow's extraction. The sign-off
 extracts the layout again with its own via resistances, so the views time
-the block a few ps apart from the sign-off. In mode func, the view check of
-the base reads 25.1 ps of setup slack at SS and 9.1 ps of hold slack at FF,
-where the sign-off of run 15 reads 28.7 ps and 5.9 ps. On the ECO revision
-the views read 5.9 ps of setup, where the sign-off reads 19.5 ps, because
-the ECO stage mends setup to 5 ps in the flow's own timing. The hold figures of the
-Hold section are the sign-off's.
+the block a few ps apart from the sign-off. The view check reads, in mode
+func:
+
+=======================  ===============  ===============
+Level                    Setup at SS      Hold at FF
+=======================  ===============  ===============
+850 MHz base             25.1 ps          9.0 ps
+850 MHz ECO              25.1 ps          8.8 ps
+1 GHz base               25.0 ps          8.7 ps
+1 GHz ECO                24.9 ps          7.8 ps
+=======================  ===============  ===============
+
+The sign-off of run 20 reads +27.3, +28.7, +28.6 and +28.7 ps of setup on the
+same layouts, so the views are the more pessimistic by 2.2 to 3.8 ps. Release
+1.1's ECO views read 5.9 ps, since its ECO stage mended to 5 ps.
+
+The layout flow keeps 25 ps of setup in its own extraction on every level
+(the leakage recovery's floor in the base, the ECO stage's aim in the ECO
+revision), so a chip that times the views finds that margin. The hold
+figures of the Hold section are the sign-off's.
 
 Clocks and resets
 -----------------
 
-``clk`` must be an 850 MHz clock with at most the uncertainty of the
-Interface chapter, and ``hclk`` the 400 MHz fabric clock. The two are
+``clk`` must be an 850 MHz or a 1 GHz clock, by the grade, with at most the
+uncertainty of the Interface chapter, and ``hclk`` the 400 MHz fabric clock. The two are
 asynchronous and the block keeps every crossing inside, so the chip needs no
 exception between them at the block's pins. ``rst_n`` and ``hresetn`` may be
 asserted asynchronously, and the block synchronizes their release. In scan
 shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 The chip balances its clock tree against the block's insertion delay, which
-the project's clock report gives for the base in run 15. It is taken from the
+the project's clock report gives for each grade's base in run 20. It is taken from the
 clock pin to each register clock pin, midway between early and late arrival,
 and the spread between the earliest and the latest register is the skew. The
 last column is the largest distance of a memory's clock pin from the mean,
 over the ten memories on ``clk``.
 
-======  =====  =====  ========  =========  ========  ===========  ============
-Corner  Clock  Sinks  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)  Macros (ps)
-======  =====  =====  ========  =========  ========  ===========  ============
-SS      clk    7,498  253.4     267.6      311.5     58.1         52.7
-SS      hclk   1,786  212.5     217.8      221.0     8.5          none
-FF      clk    7,498  139.9     148.9      179.6     39.7         31.8
-FF      hclk   1,786  117.4     119.7      122.9     5.4          none
-======  =====  =====  ========  =========  ========  ===========  ============
+=======  ======  =====  =====  ========  =========  ========  ===========  ============
+Grade    Corner  Clock  Sinks  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)  Macros (ps)
+=======  ======  =====  =====  ========  =========  ========  ===========  ============
+850 MHz  SS      clk    7,498  253.2     267.6      311.9     58.7         53.1
+850 MHz  SS      hclk   1,786  212.0     217.8      220.7     8.8          none
+850 MHz  FF      clk    7,498  140.1     148.9      179.8     39.8         32.1
+850 MHz  FF      hclk   1,786  117.4     119.7      122.8     5.3          none
+1 GHz    SS      clk    7,498  264.3     285.3      322.1     57.8         32.1
+1 GHz    SS      hclk   1,786  209.7     214.4      222.2     12.5         none
+1 GHz    FF      clk    7,498  145.5     158.1      182.5     37.0         20.0
+1 GHz    FF      hclk   1,786  115.5     118.7      124.3     8.8          none
+=======  ======  =====  =====  ========  =========  ========  ===========  ============
 
-The insertion delay grows by 119 ps on ``clk`` and 98 ps on ``hclk`` from FF
-to SS, so the chip's tree must be balanced at both corners. Release 1.1 adds
-a layer of clock gates behind the units' gates, which makes the tree 26 ps
-deeper on ``clk`` at SS than in release 1.0 and spreads its leaves wider, so
-the chip must balance against the new means.
+The insertion delay grows by 119 to 127 ps on ``clk`` and 96 to 98 ps on
+``hclk`` from FF to SS, so the chip's tree must be balanced at both corners. The
+1 GHz grade's tree on ``clk`` is 18 ps deeper at SS than the 850 MHz one,
+and the chip must balance each grade against its own means.
 
-No clock report is made of the ECO revision. Its sign-off (run 15) finds the
+No clock report is made of the ECO revisions. Their sign-off (run 20) finds the
 clock tree unchanged apart from the two flops that the change adds, which
 its frozen check lists as the only allowed changes. They hang on two
 existing leaves of the sequencer's clock gate, which brings ``clk`` to 7,500
@@ -140,10 +166,21 @@ Port budgets
 ------------
 
 The block is timed with the port budgets of the specification, counted from
-the mean clock arrival at the port registers: 470 ps on the source link,
-530 ps on the inter-edge and levels links, 640 ps on the reconstruction link,
-1.25 ns on the AHB-Lite ports against ``hclk``, and 30% of the period on the
-other ports. Inputs are driven by ``BUFx2_ASAP7_75t_R``, outputs load 5 fF,
+the mean clock arrival at the port registers. The 1 GHz grade keeps the
+850 MHz grade's share of the period, rounded up to the picosecond.
+
+=============================  =========  =========
+Ports                          850 MHz    1 GHz
+=============================  =========  =========
+Source link                    470 ps     400 ps
+Inter-edge and levels links    530 ps     451 ps
+Reconstruction link            640 ps     545 ps
+Scan on ``clk``, test pins     353 ps     301 ps
+AHB-Lite, against ``hclk``     1,250 ps   1,250 ps
+Scan on ``hclk``               750 ps     750 ps
+=============================  =========  =========
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R``, outputs load 5 fF,
 and the reconstruction link 10 fF because its writer is across the die. The
 chip's wiring to these pins must fit within the rest of each period. The
 minimum delay is 0 ps on every port but the two resets.
@@ -152,39 +189,42 @@ Hold
 ----
 
 The worst hold slack of the block is found at FF, and it is the same in
-both modes. Between registers it is 5.9 ps in the base and 6.4 ps in the ECO
-revision (run 15), both into an SRAM data pin of ``u_lvl_out``. At the
-ports it is taken against the minimum delay of 0 ps, with the 8 ps hold
-uncertainty and 5% OCV of the sign-off.
+both modes. At every SRAM data, address and enable pin of the four levels
+the block keeps at least 13.4 ps (1,260 pins a level, read from the
+sign-off's timing by ``scripts/memory_hold.py``), since the flow mends those
+pins to 18 ps in its own extraction. Between other registers the worst is a
+scan input: 7.2 and 7.3 ps at 850 MHz and 7.9 and 6.7 ps at 1 GHz, base and
+ECO (run 20). At the ports hold is taken against the minimum delay of 0 ps,
+with the 8 ps hold uncertainty and 5% OCV of the sign-off.
 
-============================  =====================  =====================
-Ports                         Input to register,     Register to output,
-                              base / ECO (ps)        base / ECO (ps)
-============================  =====================  =====================
-Source link                   10.3 / 10.4            134.1 / 134.0
-Inter-edge link               9.7 / 9.8              123.8 / 123.6
-Levels link                   25.8 / 26.0            80.8 / 80.6
-Reconstruction link           13.6 / 13.8            69.1 / 68.9
-AHB-Lite                      8.9 / 8.9              56.3 / 56.3
-Scan, chains 0 to 15          12.7 / 12.9            56.3 / 56.1
-Scan, chains 16 and 17        46.3 / 46.3            125.9 / 125.9
-============================  =====================  =====================
+==========================  ===============  ===============  ===============  ===============
+Ports                       850 MHz, input   850 MHz, output  1 GHz, input     1 GHz, output
+                            base / ECO (ps)  base / ECO (ps)  base / ECO (ps)  base / ECO (ps)
+==========================  ===============  ===============  ===============  ===============
+Source link                 13.2 / 13.2      134.9 / 135.0    14.4 / 13.4      126.3 / 127.4
+Inter-edge link             8.7 / 8.7        123.2 / 123.3    16.1 / 15.0      52.8 / 53.9
+Levels link                 27.1 / 27.1      80.3 / 80.2      26.5 / 25.3      76.1 / 77.2
+Reconstruction link         12.8 / 12.7      69.2 / 69.2      21.4 / 20.3      64.4 / 65.4
+AHB-Lite                    8.9 / 8.9        56.3 / 56.3      8.3 / 8.3        72.5 / 72.5
+Scan, chains 0 to 15        11.4 / 11.3      56.5 / 56.6      15.4 / 16.7      57.1 / 58.6
+Scan, chains 16 and 17      44.6 / 44.6      120.7 / 120.7    45.4 / 45.4      127.1 / 127.1
+==========================  ===============  ===============  ===============  ===============
 
-The worst input path runs from ``haddr[2]`` to
-``u_ahb_regs.data_word[0]``, and the worst output path from
-``u_ahb_regs.data_valid`` to ``hreadyout``. These figures were read with the
-sign-off's parasitics and constraints in an OpenROAD session whose worst hold
-slack equals the sign-off's.
+``make port-hold`` reads these with the sign-off's parasitics and
+constraints in an OpenROAD session whose worst hold slack equals the
+sign-off's. The worst input path runs from ``iedge_data[54]`` into a
+register of ``u_edge_store`` at 850 MHz, and from ``hwdata[3]`` into
+``u_ahb_regs`` at 1 GHz.
 
 Flat timing of a block inside a top has read hold 4 to 6 ps worse on this kit
-than the block's own sign-off. Between registers the block now leaves 5.9 ps
-in the base and 6.4 ps in the ECO revision, at the SRAM data pins, which is
-at the edge of that loss. The chip's flat timing must therefore check hold at
-the SRAM data pins of every instance, and a miss there is mended in the block.
-At the ports the chip must leave 6 ps of every slack above to that loss,
-which leaves at least 2.9 ps at the inputs (AHB-Lite) and 50.1 ps at the
-outputs, and that is all that the chip's own skew and hold at those pins may
-take.
+than the block's own sign-off. The SRAM pins keep at least 7 ps beyond that
+loss. Between other registers the block leaves 6.7 to 7.9 ps, at scan inputs,
+which is at the edge of that loss, so the chip's flat timing must check hold
+at the scan inputs of every instance, and a miss there is mended in the
+block. At the ports the chip must leave 6 ps of every slack above to that
+loss, which leaves at least 2.3 ps at the inputs (AHB-Lite at 1 GHz) and
+46.8 ps at the outputs, and that is all that the chip's own skew and hold
+at those pins may take.
 
 Pins
 ----
@@ -246,22 +286,28 @@ The ``VSS`` pads of the south and north rows lie partly off the die. The chip
 must place each instance so that its bumps fall on these points, or repeat
 the analysis with its own.
 
-The drop is static, from the power of the workload run at TT (56.29 mW for
-the base and 56.30 mW for the ECO revision in run 15). The specification's
-limit of 2% per rail covers the block, the chip's grid and the package
-together, since their drops add. The chip's grid and package must therefore keep within what the
+The drop is static, from the power of the workload run at TT at each
+grade's clock (56.29 mW and 56.31 mW at 850 MHz, 66.84 mW and 66.87 mW at
+1 GHz, base and ECO, in run 20). The specification's limit of 2% per rail
+covers the block, the chip's grid and the package together, since their
+drops add. The chip's grid and package must therefore keep within what the
 block leaves at each instance.
 
-=======  ===============  ===============  ===========================
-Net      Drop, base       Drop, ECO        Left of the 2% for the chip
-=======  ===============  ===============  ===========================
-``VDD``  1.09% (7.66 mV)  1.09% (7.66 mV)  0.91%
-``VSS``  1.45% (10.2 mV)  1.45% (10.2 mV)  0.55%
-=======  ===============  ===============  ===========================
+=======  =======  ===============  ===============  ===========================
+Grade    Net      Drop, base       Drop, ECO        Left of the 2% for the chip
+=======  =======  ===============  ===============  ===========================
+850 MHz  ``VDD``  1.09% (7.66 mV)  1.09% (7.66 mV)  0.91%
+850 MHz  ``VSS``  1.45% (10.2 mV)  1.45% (10.2 mV)  0.55%
+1 GHz    ``VDD``  1.14% (8.0 mV)   1.14% (8.0 mV)   0.86%
+1 GHz    ``VSS``  1.70% (11.9 mV)  1.70% (11.9 mV)  0.30%
+=======  =======  ===============  ===============  ===========================
 
-The worst point on ``VDD`` is an SRAM clock buffer near the north edge at
-(198.1, 150.9), and on ``VSS`` the north-east reconstruction FIFO at
-(225.3, 135.4), in the north-east corner, which no ``VSS`` pad covers.
+The worst point on ``VDD`` is an SRAM clock buffer near the north edge, at
+(198.1, 150.9) at 850 MHz and (183.2, 152.0) at 1 GHz, and on ``VSS`` the
+north-east reconstruction FIFO at (225.3, 135.4), in the north-east corner,
+which no ``VSS`` pad covers. At 1 GHz the chip has 0.30% of ``VSS`` left
+there, so its grid and package must hold the drop near that corner
+especially low.
 
 Estimates
 ---------
@@ -276,10 +322,12 @@ estimates:
 * The power and the IR drop. The memories' views carry no power, so the
   analysis takes the specification's figures of 3 mW for each 256x128
   memory, 2 mW for each 256x64 or 64x256 memory and 1.5 mW for each
-  two-port memory, 21 mW in all. The activity comes from a simulation
+  two-port memory, 21 mW in all, at 850 MHz, and 3.53, 2.36 and 1.77 mW,
+  24.76 mW in all, at 1 GHz. The activity comes from a simulation
   without cell delays, so glitch power is left out.
 
 The rule deck draws 77 of the die's 384 windows in a run. Over three draws
-it has checked 157 windows of the base and 155 of the ECO revision (run 16),
-with no violation, so the chip's own DRC of its merged layout must cover the
-block in full.
+it checked 157 windows of release 1.1's 850 MHz base and 155 of its ECO
+revision (run 16), and 155 of each 1 GHz revision (run 21), with no
+violation, so the chip's own DRC of its merged layout must cover the block
+in full.

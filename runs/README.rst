@@ -11,31 +11,42 @@ of its number, and a run that compared two settings has a row for each.
 ``signoff.csv`` holds the figures of the last recorded sign-off run, written
 by the sign-off command.
 
-===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
-Run  Commit   Stage      WNS     TNS      Hold   Overflow  DRC  Area (um2)  Record
-===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
-1    3598648  synthesis  -       -        -      -         -    -           ``01``
-2    effbaba  placement  -109.9  -8727.8  -      -         -    -           ``02``
-2    effbaba  placement  -25.9   -79.6    -8.9   -         -    17979       ``02``
-3    b514dfd  route      +11.2   0        +11.2  11        0    18328       ``03``
-3    677002f  route      +16.0   0        +7.4   11        0    18323       ``03``
-4    b1a58f9  sign-off   +20.8   0        +7.4   -         0    18221       ``04``
-5    66eeca2  sign-off   +25.5   0        +7.0   -         0    18261       ``05``
-6    35b11cf  ECO        +23.8   0        +6.7   -         0    18272       ``06``
-7    ed4af57  RTL check  -       -        -      -         -    -           ``07``
-8    66eeca2  mutants    -       -        -      -         -    -           ``08``
-9    5383955  function   -       -        -      -         -    -           ``09``
-10   aefe4f8  sign-off   +25.5   0        +7.0   -         0    18261       ``10``
-10   aefe4f8  ECO        +23.8   0        +6.7   -         0    18272       ``10``
-11   e85d2ad  release    +25.5   0        +7.0   -         0    18261       ``11``
-11   e85d2ad  ECO        +23.8   0        +6.7   -         0    18272       ``11``
-12   e85d2ad  measure    -       -        -      -         -    -           ``12``
-13   2e0dc61  route      +22.7   0        +9.1   3         0    18050       ``13``
-14   2e0dc61  sign-off   +28.7   0        +5.9   -         0    18050       ``14``
-14   2e0dc61  ECO        +19.5   0        +6.4   -         0    18066       ``14``
-15   e59007c  release    +28.7   0        +5.9   -         0    18050       ``15``
-15   e59007c  ECO        +19.5   0        +6.4   -         0    18066       ``15``
-16   e59007c  DRC        -       -        -      -         0    -           ``16``
-17   656f839  placement  -80.5   -1409.4  -      -         -    18536       ``17``
-17   656f839  sign-off   +22.3   0        +4.3   -         0    18852       ``17``
-===  =======  =========  ======  =======  =====  ========  ===  ==========  ======
+===  =======  ===========  ======  =======  =====  ========  ===  ==========  ======
+Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Record
+===  =======  ===========  ======  =======  =====  ========  ===  ==========  ======
+1    3598648  synthesis    -       -        -      -         -    -           ``01``
+2    effbaba  placement    -109.9  -8727.8  -      -         -    -           ``02``
+2    effbaba  placement    -25.9   -79.6    -8.9   -         -    17979       ``02``
+3    b514dfd  route        +11.2   0        +11.2  11        0    18328       ``03``
+3    677002f  route        +16.0   0        +7.4   11        0    18323       ``03``
+4    b1a58f9  sign-off     +20.8   0        +7.4   -         0    18221       ``04``
+5    66eeca2  sign-off     +25.5   0        +7.0   -         0    18261       ``05``
+6    35b11cf  ECO          +23.8   0        +6.7   -         0    18272       ``06``
+7    ed4af57  RTL          check   -        -      -         -    -           -
+8    66eeca2  mutants      -       -        -      -         -    -           ``08``
+9    5383955  function     -       -        -      -         -    -           ``09``
+10   aefe4f8  sign-off     +25.5   0        +7.0   -         0    18261       ``10``
+10   aefe4f8  ECO          +23.8   0        +6.7   -         0    18272       ``10``
+11   e85d2ad  release      +25.5   0        +7.0   -         0    18261       ``11``
+11   e85d2ad  ECO          +23.8   0        +6.7   -         0    18272       ``11``
+12   e85d2ad  measure      -       -        -      -         -    -           ``12``
+13   2e0dc61  route        +22.7   0        +9.1   3         0    18050       ``13``
+14   2e0dc61  sign-off     +28.7   0        +5.9   -         0    18050       ``14``
+14   2e0dc61  ECO          +19.5   0        +6.4   -         0    18066       ``14``
+15   e59007c  release      +28.7   0        +5.9   -         0    18050       ``15``
+15   e59007c  ECO          +19.5   0        +6.4   -         0    18066       ``15``
+16   e59007c  DRC          -       -        -      -         0    -           ``16``
+17   656f839  1 GHz place  -80.5   -1409.4  -      -         -    18536       ``17``
+17   656f839  1 GHz        +22.3   0        +4.3   -         0    18852       ``17``
+18   d628c4c  slack        +27.3   0        +7.2   -         -    18057       ``18``
+18   d628c4c  1 GHz slack  +28.6   0        +7.9   -         -    18723       ``18``
+19   2802825  sign-off     +27.3   0        +7.2   -         0    18057       ``19``
+19   2802825  ECO          +28.7   0        +7.3   -         0    18071       ``19``
+19   2802825  1 GHz        +28.6   0        +7.9   -         0    18723       ``19``
+19   2802825  1 GHz ECO    +28.7   0        +6.7   -         0    18735       ``19``
+20   475ce4a  release      +27.3   0        +7.2   -         0    18057       ``20``
+20   475ce4a  ECO          +28.7   0        +7.3   -         0    18071       ``20``
+20   475ce4a  1 GHz        +28.6   0        +7.9   -         0    18723       ``20``
+20   475ce4a  1 GHz ECO    +28.7   0        +6.7   -         0    18735       ``20``
+21   475ce4a  1 GHz DRC    -       -        -      -         0    -           ``21``
+===  =======  ===========  ======  =======  =====  ========  ===  ==========  ======
