@@ -29,7 +29,7 @@ FORCE:
 ECO_SYNTH := $(BUILD)/eco/synth
 ECO_RTL_FILES = $(patsubst build/%,$(BUILD)/%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/imr_eco.json'))['files']))"))
 
-.PHONY: eco-synth eco-patch eco-final eco-signoff
+.PHONY: eco-synth eco-patch eco-netlist eco-final eco-signoff
 
 $(ECO_SYNTH)/inputs.sha256: $(ECO_RTL)/applied.sha256 FORCE
 	$(call inputs_changed,$@,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(call synth_command,$(ECO_RTL_FILES),$(FUNC_SDC),$(ECO_SYNTH)))
@@ -48,6 +48,17 @@ $(ECO_PATCH_FILE): $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v scripts/eco_patch.py
 	cat $(BUILD)/eco/patch.log
 
 eco-patch: $(ECO_PATCH_FILE)
+
+# the ECO revision's synthesized netlist: the base's, with the patch's cones in place
+ECO_NETLIST := $(BUILD)/eco/netlist/imr.v
+
+$(ECO_NETLIST): $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v $(ECO_PATCH_FILE) scripts/eco_netlist.py scripts/eco_patch.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/eco_netlist.py $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v $(ECO_PATCH_FILE) --liberty $(CHECK_LIBS) -o $@.new > $(dir $@)netlist.log
+	cat $(dir $@)netlist.log
+	mv $@.new $@
+
+eco-netlist: $(ECO_NETLIST)
 
 # the layout ECO on a copy of the routed base database, then the base's final stage
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/imr/eco
@@ -76,7 +87,7 @@ signoff/$(ECO_LEVEL).frozen.toml: $(ECO_FINAL)/imr.def scripts/eco_frozen.py
 	$(PYTHON) scripts/eco_frozen.py $(ECO_FINAL)/cells.tsv $@
 
 # sign-off of the ECO layout, after the floorplan and scan checks on it
-eco-signoff: $(ECO_FINAL)/imr.def signoff/imr.power.toml signoff/$(ECO_LEVEL).frozen.toml
+eco-signoff: $(ECO_FINAL)/imr.def $(ECO_NETLIST) signoff/imr.power.toml signoff/$(ECO_LEVEL).frozen.toml
 	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(ECO_FINAL)/scan_chains.tsv
 	mkdir -p $(BUILD)/signoff
 	$(call kept,$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(ECO_LEVEL),$(BUILD)/signoff/$(ECO_LEVEL).txt)

@@ -21,7 +21,7 @@ model = ["sim/fakeregfile_128x64.v"]
 build = "build"
 
 [files]
-synth = "$build/eco/synth/imr.v"
+synth = "$build/eco/netlist/imr.v"
 def = "$build/eco/final/imr.def"
 gds = "$build/eco/final/imr.gds"
 
