@@ -43,7 +43,7 @@ imr_1ghz_eco,max_delays_ns,13.5
 imr_1ghz_eco,period_ns,1
 imr_1ghz_eco,power_mw,66.867
 imr_1ghz_eco,setup_slack_ns,0.028715
-imr_1ghz_eco,synth_cells,59264
+imr_1ghz_eco,synth_cells,58959
 imr_1ghz_eco,timed_endpoints,40546
 imr_1ghz_eco,wire_length_um,442290
 imr_eco,bench_loop_cycles,24
@@ -60,6 +60,6 @@ imr_eco,max_delays_ns,13.676
 imr_eco,period_ns,1.176
 imr_eco,power_mw,56.307
 imr_eco,setup_slack_ns,0.02873
-imr_eco,synth_cells,54951
+imr_eco,synth_cells,54420
 imr_eco,timed_endpoints,40566
 imr_eco,wire_length_um,426618
