@@ -30,10 +30,12 @@ all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
 # each stage has a list of input checksums that is rewritten only when it differs.
+# The new list goes under the shell's PID, because two makes of the release can
+# check the same stage at once.
 define inputs_changed
 	@mkdir -p $(dir $(1))
-	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).$$$$; \
+	  if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1); fi
 endef
 
 # synthesis

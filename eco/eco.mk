@@ -10,8 +10,8 @@ eco-rtl: $(ECO_RTL)/applied.sha256
 # The copy is remade when the content of rtl/ or the patch changes, whatever their dates.
 $(BUILD)/eco/inputs.sha256: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # Without fuzz the patch applies only to the frozen RTL that it was written against.
 $(ECO_RTL)/applied.sha256: $(BUILD)/eco/inputs.sha256
