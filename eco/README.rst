@@ -102,6 +102,9 @@ Target              Does
                     the registers whose next state differs (the 16 flags) and
                     the new registers, with the ECO netlist's fan-in cones of
                     them, their leaves named by register or port
+``eco-netlist``     writes the ECO revision's synthesized netlist: the base's,
+                    with the cones in place at the flags' D pins, the two new
+                    registers added and the gates left without loads removed
 ``eco-final``       on a copy of the routed base: removes the fill, creates the
                     cones' cells, adds the two flops as scan flops, each on the
                     nearest clock leaf of the sequencer's clock gate, splices
@@ -113,6 +116,19 @@ Target              Does
 ``eco-signoff``     the layout check with the updated chain report, then the
                     sign-off of the ECO revision
 ==================  ===========================================================
+
+The sign-off's ``equiv`` check compares the routed netlist, register by
+register, with the revision's synthesized netlist. That netlist is the one
+that ``eco-netlist`` writes (``build/eco/netlist/imr.v``), not the full
+synthesis of the patched RTL. The routed ECO keeps the base's cones of every
+unchanged register, and the full synthesis maps some of them differently.
+On the 1 GHz grade the check left three to 35 registers undecided against
+it (the squarer sums of ``u_requant.s4_skip_cost`` and
+``u_intra_pred.pred_out``, runs 19 and 20), and against the patched netlist
+it proves every register in under a minute (run 22). The script checks by
+simulation that the netlist it writes computes what the full synthesis
+computes at every register, macro and output pin, and the sign-off's
+``rtl`` check holds the routed netlist to the patched RTL.
 
 The base's cells are locked while the new cells are placed. The stage sizes
 or buffers cells only where the timing on the global routes misses, so that
