@@ -104,7 +104,9 @@ Target              Does
                     them, their leaves named by register or port
 ``eco-netlist``     writes the ECO revision's synthesized netlist: the base's,
                     with the cones in place at the flags' D pins, the two new
-                    registers added and the gates left without loads removed
+                    registers added and the gates left without loads removed,
+                    and proves it equal to the full synthesis of the patched
+                    RTL
 ``eco-final``       on a copy of the routed base: removes the fill, creates the
                     cones' cells, adds the two flops as scan flops, each on the
                     nearest clock leaf of the sequencer's clock gate, splices
@@ -127,8 +129,18 @@ it (the squarer sums of ``u_requant.s4_skip_cost`` and
 ``u_intra_pred.pred_out``, runs 19 and 20), and against the patched netlist
 it proves every register in under a minute (run 22). The script checks by
 simulation that the netlist it writes computes what the full synthesis
-computes at every register, macro and output pin, and the sign-off's
-``rtl`` check holds the routed netlist to the patched RTL.
+computes at every register, macro and output pin. ``scripts/netlist_equiv.py``
+then proves it: the two netlists' logic between their shared registers,
+clock gates, macros and ports goes into one AIGER miter, which structural
+hashing, random simulation and ABC's ``iprove`` decide point by point. A
+point left undecided, a register or port that only one netlist has, or a net
+read without a driver fails the stage. In run 23 it proved all 10,961 points
+in 77 s at 850 MHz and in 110 s at 1 GHz; on the base netlist against the
+ECO synthesis it found the 16 flags and the two new registers, 15 of the
+flags by ABC after random simulation had missed them. Its tests fail on a
+difference at one input pattern in 2^24, a missing register, an unreadable
+netlist and a missing ABC. The sign-off's ``rtl`` check holds the routed
+netlist to the patched RTL.
 
 The base's cells are locked while the new cells are placed. The stage sizes
 or buffers cells only where the timing on the global routes misses, so that

@@ -49,13 +49,21 @@ $(ECO_PATCH_FILE): $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v scripts/eco_patch.py
 
 eco-patch: $(ECO_PATCH_FILE)
 
-# the ECO revision's synthesized netlist: the base's, with the patch's cones in place
+# the ECO revision's synthesized netlist: the base's, with the patch's cones in
+# place, then proved equal to the full synthesis of the patched RTL at every
+# register, clock-gate, macro and output pin (an AIGER miter that ABC decides)
 ECO_NETLIST := $(BUILD)/eco/netlist/imr.v
+ECO_NETLIST_ABC ?= yosys-abc
 
-$(ECO_NETLIST): $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v $(ECO_PATCH_FILE) scripts/eco_netlist.py scripts/eco_patch.py
+$(ECO_NETLIST): $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v $(ECO_PATCH_FILE) scripts/eco_netlist.py scripts/eco_patch.py \
+  scripts/netlist_equiv.py
 	mkdir -p $(dir $@)
 	$(PYTHON) scripts/eco_netlist.py $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v $(ECO_PATCH_FILE) --liberty $(CHECK_LIBS) -o $@.new > $(dir $@)netlist.log
 	cat $(dir $@)netlist.log
+	rm -rf $(dir $@)equiv
+	$(PYTHON) scripts/netlist_equiv.py $(ECO_SYNTH)/imr.v $@.new --liberty $(CHECK_LIBS) --abc $(ECO_NETLIST_ABC) \
+	  --timeout 1800 --work $(dir $@)equiv -o $(dir $@)equiv.tsv > $(dir $@)equiv.log 2>&1 || { tail -20 $(dir $@)equiv.log; exit 1; }
+	grep '^netlist_equiv:' $(dir $@)equiv.log
 	mv $@.new $@
 
 eco-netlist: $(ECO_NETLIST)
