@@ -9,7 +9,8 @@ four levels share the outline, pins, macros, keep-out and grid, and the two
 revisions of a grade share the clock tree. This chapter lists what the chip
 receives and what it must provide. Figures are those of release 1.2 and
 come from run 20, the release run, which built all four levels from a fresh
-clone.
+clone. Run 23, the release run of 1.2 as handed over, read the same
+sign-off figures on all four levels, each signed off.
 
 Building
 --------

@@ -49,4 +49,10 @@ Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Re
 20   475ce4a  1 GHz        +28.6   0        +7.9   -         0    18723       ``20``
 20   475ce4a  1 GHz ECO    +28.7   0        +6.7   -         0    18735       ``20``
 21   475ce4a  1 GHz DRC    -       -        -      -         0    -           ``21``
+22   9026cbf  ECO equiv    -       -        -      -         -    -           ``22``
+23   e1fc390  release      +27.3   0        +7.2   -         0    18057       ``23``
+23   e1fc390  ECO          +28.7   0        +7.3   -         0    18071       ``23``
+23   e1fc390  1 GHz        +28.6   0        +7.9   -         0    18723       ``23``
+23   e1fc390  1 GHz ECO    +28.7   0        +6.7   -         0    18735       ``23``
+23   e1fc390  DRC          -       -        -      -         0    -           ``23``
 ===  =======  ===========  ======  =======  =====  ========  ===  ==========  ======
