@@ -50,7 +50,9 @@ SLVT share, the layout check, the throughput compare (equal over 16,387
 cycles) and the SRAM pins' hold. The views of every level were built and
 read back. The sign-off excerpts in ``runs/reports/`` are this run's. Its
 own checks, clock reports, view checks and worst-path reports printed the
-same as run 20's, so those excerpts stand as committed.
+same as run 20's, so those excerpts stand as committed, and the layout
+pictures that ``make picture`` and ``make picture-eco`` make from this run's
+layouts equal those in ``doc/images/`` byte for byte.
 
 ECO netlist, proved
 -------------------
