@@ -6,7 +6,9 @@ Run 23: release 1.2, all four levels
 that every level's ``lock`` check ran. Its ECO levels compare their routed
 netlists with the patched synthesized netlists of run 22, which the ECO
 netlist stage now also proves equal to the full synthesis of the patched
-RTL. It took 3 hours 26 minutes, with the rule deck's further draws below
+RTL. An earlier start of the same run at commit 4fb344c was stopped by
+hand once ``imr`` had passed, to run the release at the commit that adds
+the proof; it decided nothing else. The run of e1fc390 took 3 hours 26 minutes, with the rule deck's further draws below
 running beside it and, in its last 20 minutes, the CI run; its layouts
 were done after 17 minutes. ``make worst-paths`` and ``make port-hold`` now
 ran on every level, the 1 GHz ECO revision's included.
@@ -43,7 +45,9 @@ Macroblock / loop      392 / 24      392 / 24      392 / 24      392 / 24
 =====================  ============  ============  ============  =============
 
 The synthesized cells of the ECO levels are those of the patched netlist
-(run 22). The hold at the SRAM pins is ``scripts/memory_hold.py`` on each
+(run 22). ``scripts/hold_power.py``, run by hand on this run's four routed
+layouts and sign-off folders after the run, counted 1,446, 1,473, 1,122 and
+1,133 hold-repair cells, as in run 20. The hold at the SRAM pins is ``scripts/memory_hold.py`` on each
 sign-off run, and the SLVT share is counted on each final layout. The own
 checks passed on both grades: the scan chains shift, the reset X checks, the
 SLVT share, the layout check, the throughput compare (equal over 16,387
