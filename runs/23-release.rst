@@ -7,10 +7,11 @@ that every level's ``lock`` check ran. Its ECO levels compare their routed
 netlists with the patched synthesized netlists of run 22, which the ECO
 netlist stage now also proves equal to the full synthesis of the patched
 RTL. An earlier start of the same run at commit 4fb344c was stopped by
-hand once ``imr`` had passed, to run the release at the commit that adds
-the proof; it decided nothing else. The run of e1fc390 took 3 hours 26 minutes, with the rule deck's further draws below
-running beside it and, in its last 20 minutes, the CI run; its layouts
-were done after 17 minutes. ``make worst-paths`` and ``make port-hold`` now
+hand during the sign-off of ``imr``, after its layouts were built, to run
+the release at the commit that adds the proof; it gave no verdict. The run
+of e1fc390 took 3 hours 26 minutes, with the rule deck's further draws
+below running beside it and, in its last 20 minutes, the CI run; its
+layouts were done after 17 minutes. ``make worst-paths`` and ``make port-hold`` now
 ran on every level, the 1 GHz ECO revision's included.
 
 ::
