@@ -63,6 +63,7 @@ place_check = for mode in func shift; do \
 recover_command = RECOVER_DB=$(1) RECOVER_OUT=$(2) RECOVER_REPORT_DIR=$(3) RECOVER_SDC=$(FUNC_SDC) \
   RECOVER_SLOW_LIBS='$(CHECK_LIBS)' RECOVER_FAST_LIBS='$(subst _SS_,_FF_,$(CHECK_LIBS))' \
   RECOVER_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RECOVER_MIN_SLACK=$(RECOVER_MIN_SLACK) RECOVER_FLOOR=$(RECOVER_FLOOR) \
+  RECOVER_TAPS='$(RECOVER_TAPS)' RECOVER_TAP_FLOOR=$(RECOVER_TAP_FLOOR) \
   $(LAYPNR) -exit -no_splash flow/vt_recover.tcl > $(3)/vt_recover.log 2>&1
 
 # pictures, in openroad from DEF
@@ -89,3 +90,13 @@ equiv_command = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
   EQUIV_THREADS=$(NUM_CORES) \
   EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
   tools/equiv.sh imr $(1) $(2) $(3) $(4)
+
+# the ECO's cones remapped onto the spare types, by gatesyn on a liberty of those alone
+remap_command = cd $(1) && $(GATESYN) --top cone $$(for lib in spares_*.lib; do echo --lib $$lib; done) \
+  --sdc cone.sdc --threads $(NUM_CORES) --same-polarity -o mapped.v cone.v > remap.log 2>&1 \
+  || { tail -5 remap.log; exit 1; }; grep -h "FLOW-040" remap.log
+
+# spare cells marked on the layout picture, in openroad's gui from DEF
+spare_picture = QT_QPA_PLATFORM=offscreen XDG_CONFIG_HOME=$(abspath $(BUILD))/gui PICTURE_DEF=$(1) PICTURE_PNG=$(2) SPARE_USED=$(3) \
+  PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)' \
+  $(OPENROAD) -gui -exit -no_splash flow/spare_picture.tcl > $(2).log 2>&1
