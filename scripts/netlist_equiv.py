@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Combinational equivalence of two synthesized netlists of the block, point by
-point at the inputs of their registers, clock gates and macros and at the
-output ports."""
+"""Equivalence of two netlists of the block, point by point at the next state
+of their registers, the inputs of their macros and the output ports. Clock
+gates are folded into the next state of the registers that they clock, and
+cells whose outputs reach no compare point are left out."""
 
 import argparse
+import fnmatch
+import gzip
 import os
 import re
 import subprocess
@@ -14,7 +17,7 @@ import zlib
 from random import Random
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_patch import Model, Netlist, read_liberty, tokenize  # noqa: E402
+from eco_patch import Model, Netlist, pin_bits, read_liberty, tokenize  # noqa: E402
 
 
 class InputError(Exception):
@@ -218,6 +221,94 @@ def parse_function(text, inputs):
     return tree
 
 
+# truth tables
+
+VARIABLE_WORDS = {}
+
+
+def variable_words(count):
+    """One word of 2^count bits for each variable, bit r set where row r has
+    the variable at 1, and the mask of all rows."""
+    if count not in VARIABLE_WORDS:
+        width = 1 << count
+        words = []
+        for index in range(count):
+            pattern = ((1 << (1 << index)) - 1) << (1 << index)
+            word = 0
+            for offset in range(0, width, 2 << index):
+                word |= pattern << offset
+            words.append(word)
+        VARIABLE_WORDS[count] = (words, (1 << width) - 1)
+    return VARIABLE_WORDS[count]
+
+
+def table(tree, values, mask):
+    kind, value = tree
+    if kind == "in":
+        return values[value]
+    if kind == "const":
+        return mask if value else 0
+    if kind == "not":
+        return table(value, values, mask) ^ mask
+    terms = [table(term, values, mask) for term in value]
+    result = terms[0]
+    for term in terms[1:]:
+        if kind == "and":
+            result &= term
+        elif kind == "or":
+            result |= term
+        else:
+            result ^= term
+    return result
+
+
+def depends(word, index, count):
+    words, mask = variable_words(count)
+    return (word & words[index]) >> (1 << index) != word & ~words[index] & mask
+
+
+REDUCED = {}
+WIDEST_TABLE = 12
+
+
+def reduce(key, tree, pattern):
+    """The function with the inputs that pattern fixes at 0 or 1 (None where
+    free): ('const', value), ('in', index, complement) or ('tree', values),
+    where values keeps None for every free input that the function still
+    reads and gives 0 for every other one."""
+    result = REDUCED.get((key, pattern))
+    if result is not None:
+        return result
+    free = [index for index, value in enumerate(pattern) if value is None]
+    if len(free) > WIDEST_TABLE:
+        result = ("tree", pattern)
+    else:
+        words, mask = variable_words(len(free))
+        values = [None if value is None else mask * value for value in pattern]
+        for position, index in enumerate(free):
+            values[index] = words[position]
+        word = table(tree, values, mask)
+        used = [position for position in range(len(free)) if depends(word, position, len(free))]
+        if word in (0, mask):
+            result = ("const", int(word == mask))
+        elif len(used) == 1 and word in (words[used[0]], words[used[0]] ^ mask):
+            result = ("in", free[used[0]], int(word != words[used[0]]))
+        else:
+            read = {free[position] for position in used}
+            result = ("tree", tuple(None if index in read else value or 0 for index, value in enumerate(pattern)))
+    REDUCED[(key, pattern)] = result
+    return result
+
+
+def read_inputs(result, count):
+    """Indices of the free inputs that a reduced function reads."""
+    if result[0] == "const":
+        return set()
+    if result[0] == "in":
+        return {result[1]}
+    return {index for index in range(count) if result[1][index] is None}
+
+
 # and-inverter graph
 
 class Graph:
@@ -262,6 +353,13 @@ class Graph:
         if a ^ 1 == b:
             return 1
         return self.disjoin(self.conjoin(a, b ^ 1), self.conjoin(a ^ 1, b))
+
+    def choose(self, select, high, low):
+        if select == 1 or high == low:
+            return high
+        if select == 0:
+            return low
+        return self.disjoin(self.conjoin(select, high), self.conjoin(select ^ 1, low))
 
     def evaluate(self, tree, literals):
         kind, value = tree
@@ -341,67 +439,467 @@ class Graph:
         return len(nodes)
 
 
+# sequential cells and clock gates in Liberty
+
+CELL_GROUP = re.compile(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{")
+STATE_GROUP = re.compile(r"\b(ff|latch)\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)\s*\{")
+PIN_GROUP = re.compile(r"\bpin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{")
+QUOTED_ATTRIBUTE = re.compile(r"(\w+)\s*:\s*\"([^\"]*)\"")
+BRACE = re.compile(r"[{}]")
+
+
+def group_end(text, start):
+    depth = 0
+    for match in BRACE.finditer(text, start):
+        depth += 1 if match.group() == "{" else -1
+        if depth == 0:
+            return match.end()
+    raise ValueError("unbalanced braces")
+
+
+def read_sequential(paths, masters):
+    """The state groups, gating type and clock-gate pins of the named cells."""
+    found = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        for match in CELL_GROUP.finditer(text):
+            if match.group(1) not in masters:
+                continue
+            body = text[match.end() - 1:group_end(text, match.end() - 1)]
+            body = re.sub(r"/\*.*?\*/", " ", body, flags=re.S)
+            gating = re.search(r"clock_gating_integrated_cell\s*:\s*\"?(\w+)\"?", body)
+            groups = []
+            for group in STATE_GROUP.finditer(body):
+                block = body[group.end() - 1:group_end(body, group.end() - 1)]
+                groups.append((group.group(1), group.group(2), group.group(3), dict(QUOTED_ATTRIBUTE.findall(block))))
+            pins = {}
+            for pin in PIN_GROUP.finditer(body):
+                block = body[pin.end() - 1:group_end(body, pin.end() - 1)]
+                roles = set(re.findall(r"clock_gate_(enable|test|clock|out)_pin\s*:\s*true", block))
+                if roles:
+                    pins[pin.group(1)] = roles
+            found[match.group(1)] = (gating.group(1) if gating else None, groups, pins)
+    return found
+
+
+def substitute(tree, replacement):
+    kind, value = tree
+    if kind == "in":
+        return replacement[value]
+    if kind == "const":
+        return tree
+    if kind == "not":
+        return ("not", substitute(value, replacement))
+    return (kind, [substitute(term, replacement) for term in value])
+
+
+class Behaviour:
+    """What the comparison reads of a cell. Functions are trees over the
+    input pins in the order of inputs. A register's state is taken in the
+    polarity of its D pin, so that cells with Q or QN outputs and either
+    state variable compare alike, and its functions are next, set and reset."""
+
+    def __init__(self, master, cell, sequential):
+        self.master = master
+        self.kind = cell.kind
+        self.clocks = sorted(cell.clocks)
+        pins = sorted(p for p, d in cell.directions.items() if d == "input")
+        self.inputs = pins if self.kind == "comb" else [p for p in pins if p not in cell.clocks]
+        self.outputs = sorted(p for p, d in cell.directions.items() if d == "output")
+        self.functions = {}
+        self.states = {}
+        self.clock = None
+        self.negative = False
+        try:
+            if self.kind == "comb":
+                for pin in self.outputs:
+                    self.functions[pin] = parse_function(cell.functions[pin], self.inputs)
+            elif self.kind in ("flop", "latch"):
+                self.read_state(cell, sequential)
+            elif self.kind == "gate":
+                self.read_gate(sequential)
+        except (KeyError, ValueError) as error:
+            raise InputError(f"Liberty cell {master}: {error}")
+
+    def read_state(self, cell, sequential):
+        groups = sequential[1] if sequential else []
+        if len(groups) != 1:
+            raise ValueError(f"expected one ff or latch group, found {len(groups)}")
+        group, variable, inverse, attributes = groups[0]
+        data_name, clock_name = ("next_state", "clocked_on") if group == "ff" else ("data_in", "enable")
+        if data_name not in attributes or clock_name not in attributes:
+            raise ValueError(f"its {group} group has no {data_name} or {clock_name}")
+        data = parse_function(attributes[data_name], self.inputs)
+        if "D" not in self.inputs:
+            raise ValueError("no D pin to take the state's polarity from")
+        words, mask = variable_words(len(self.inputs))
+        word = table(data, words, mask)
+        shift = 1 << self.inputs.index("D")
+        high = word & words[self.inputs.index("D")]
+        low = word & ~words[self.inputs.index("D")] & mask
+        if high == low << shift:
+            raise ValueError(f"{data_name} {attributes[data_name]!r} does not read D")
+        if low << shift & ~high == 0:
+            flip = 0
+        elif high >> shift & ~low == 0:
+            flip = 1
+        else:
+            raise ValueError(f"{data_name} {attributes[data_name]!r} is not unate in D")
+        self.functions["next"] = ("not", data) if flip else data
+        for name, target in (("clear", "reset"), ("preset", "set")):
+            if name in attributes:
+                if flip:
+                    target = "set" if target == "reset" else "reset"
+                self.functions[target] = parse_function(attributes[name], self.inputs)
+        clock = parse_function(attributes[clock_name], self.clocks)
+        if clock[0] == "not" and clock[1][0] == "in":
+            self.negative = True
+            clock = clock[1]
+        if clock[0] != "in":
+            raise ValueError(f"{clock_name} {attributes[clock_name]!r} is not one clock pin")
+        self.clock = self.clocks[clock[1]]
+        state = ("not", ("in", 0)) if flip else ("in", 0)
+        replacement = [state, ("not", state)]
+        for pin in self.outputs:
+            self.states[pin] = substitute(parse_function(cell.functions[pin], [variable, inverse]), replacement)
+
+    def read_gate(self, sequential):
+        gating, _, pins = sequential or (None, [], {})
+        if not gating or not gating.startswith("latch_posedge"):
+            raise ValueError(f"clock gating type {gating} is not read (latch_posedge only)")
+        roles = {role: sorted(pin for pin, found in pins.items() if role in found)
+                 for role in ("enable", "test", "clock", "out")}
+        if len(roles["clock"]) != 1 or len(roles["out"]) != 1 or not roles["enable"]:
+            raise ValueError("expected one clock pin, one output pin and an enable pin")
+        self.clock = roles["clock"][0]
+        self.gated = roles["out"][0]
+        enables = [("in", self.inputs.index(pin)) for pin in roles["enable"] + roles["test"]]
+        self.functions["enable"] = ("or", enables) if len(enables) > 1 else enables[0]
+
+
+# one netlist
+
+REGISTER_KINDS = ("flop", "latch")
+COMPARED_KINDS = ("flop", "latch", "macro")
+
+
+def kind_name(kind):
+    return {"flop": "register", "latch": "register", "gate": "clock gate"}.get(kind, kind)
+
+
+class Side:
+    def __init__(self, label, path, library, renames=None):
+        self.label = label
+        self.path = path
+        check_syntax(path)
+        try:
+            netlist = Netlist(path)
+        except SystemExit as error:
+            raise InputError(str(error.code))
+
+        # cells without Liberty and without connections, such as tap cells
+        self.physical = sorted(name for name, (master, connections) in netlist.instances.items()
+                               if master not in library and not any(connections.values()))
+        for name in self.physical:
+            del netlist.instances[name]
+
+        for old, new in (renames or {}).items():
+            master = netlist.instances.get(old, (None,))[0]
+            if master not in library or library[master].kind not in REGISTER_KINDS:
+                raise InputError(f"map: {old} is no register of the {label} netlist")
+            if new in netlist.instances and new not in renames:
+                raise InputError(f"map: {new} already names a cell of the {label} netlist")
+        moved = {new: netlist.instances.pop(old) for old, new in (renames or {}).items()}
+        netlist.instances.update(moved)
+        self.renamed = len(moved)
+
+        try:
+            self.model = Model(netlist, library)
+        except SystemExit as error:
+            raise InputError(str(error.code))
+        self.netlist = netlist
+        self.library = library
+        self.check_connections()
+
+    def check_connections(self):
+        drivers = {}
+        for name, (master, connections) in self.netlist.instances.items():
+            cell = self.library[master]
+            for pin, nets in connections.items():
+                direction = cell.directions.get(pin)
+                if direction is None:
+                    raise InputError(f"{self.path}: {name}: {master} has no pin {pin}")
+                if cell.kind != "macro" and len(nets) > 1:
+                    raise InputError(f"{self.path}: {name}: pin {pin} of {master} is connected to {len(nets)} bits")
+                if direction == "output":
+                    for net in nets:
+                        if net in ("const0", "const1") or net in drivers or net in self.netlist.inputs:
+                            raise InputError(f"{self.path}: net {net} has more than one driver ({name}/{pin})")
+                        drivers[net] = name
+            if cell.kind == "comb":
+                for pin, direction in cell.directions.items():
+                    if direction == "input" and not connections.get(pin):
+                        raise InputError(f"{self.path}: {name}: input {pin} of {master} is not connected")
+
+    def read_behaviours(self, behaviours):
+        self.behaviours = behaviours
+        self.kinds = {name: behaviours[master].kind for name, (master, _) in self.netlist.instances.items()}
+
+    def behaviour(self, name):
+        return self.behaviours[self.netlist.instances[name][0]]
+
+    def net(self, name, pin):
+        nets = self.netlist.instances[name][1].get(pin)
+        return nets[0] if nets else None
+
+    # An input that a cell no longer reads once its constant inputs are set
+    # (SI with SE held low) does not make its driver observable.
+    def propagate(self, held):
+        value = {"const0": 0, "const1": 1}
+        for port, held_value in held.items():
+            if port in self.netlist.inputs:
+                value[port] = held_value
+        self.constant = value
+        self.reads = {}
+        for name in self.model.order:
+            behaviour = self.behaviour(name)
+            nets = [self.net(name, pin) for pin in behaviour.inputs]
+            pattern = tuple(value.get(net) for net in nets)
+            if all(item is None for item in pattern):
+                self.reads[name] = nets
+                continue
+            used = set()
+            for pin, tree in behaviour.functions.items():
+                output = self.net(name, pin)
+                if output is None:
+                    continue
+                result = reduce((behaviour.master, pin), tree, pattern)
+                if result[0] == "const":
+                    value[output] = result[1]
+                used |= read_inputs(result, len(nets))
+            self.reads[name] = [net for index, net in enumerate(nets) if pattern[index] is not None or index in used]
+
+    def input_nets(self, name):
+        """Nets whose drivers a cell's outputs depend on."""
+        nets = self.reads.get(name)
+        if nets is not None:
+            return nets
+        behaviour = self.behaviour(name)
+        connections = self.netlist.instances[name][1]
+        if behaviour.kind in REGISTER_KINDS:
+            data = [self.net(name, pin) for pin in behaviour.inputs]
+            pattern = tuple(self.constant.get(net) for net in data)
+            used = set()
+            for function, tree in behaviour.functions.items():
+                used |= read_inputs(reduce((behaviour.master, function), tree, pattern), len(data))
+            nets = [net for index, net in enumerate(data) if net and (pattern[index] is not None or index in used)]
+            nets += [self.net(name, pin) for pin in behaviour.clocks if self.net(name, pin)]
+        else:
+            nets = [net for pin, bits in connections.items()
+                    if self.library[behaviour.master].directions.get(pin) == "input" for net in bits]
+        self.reads[name] = nets
+        return nets
+
+    def observe(self, roots, ports):
+        """Cells and input ports that the roots and the output ports depend on."""
+        cells, inputs = set(), set()
+        stack = list(roots)
+        driver = self.model.driver
+        for port in ports:
+            source = driver.get(port)
+            if source:
+                stack.append(source[0])
+        while stack:
+            name = stack.pop()
+            if name == "PORT":
+                continue
+            if name in cells:
+                continue
+            cells.add(name)
+            for net in self.input_nets(name):
+                source = driver.get(net)
+                if source is None:
+                    continue
+                if source[0] == "PORT":
+                    inputs.add(source[1])
+                else:
+                    stack.append(source[0])
+        for port in ports:
+            source = driver.get(port)
+            if source and source[0] == "PORT":
+                inputs.add(source[1])
+        return cells, inputs
+
+    def clock_path(self, net):
+        """The source of a clock net through buffers, inverters and clock
+        gates: (source, inversions, gates)."""
+        gates, polarity = [], 0
+        for _ in range(1000):
+            if net is None:
+                return "an unconnected pin", polarity, gates
+            if net in self.constant:
+                return f"constant {self.constant[net]}", polarity, gates
+            source = self.model.driver.get(net)
+            if source is None:
+                return "undriven", polarity, gates
+            name, pin = source
+            if name == "PORT":
+                return f"port {pin}", polarity, gates
+            behaviour = self.behaviour(name)
+            if behaviour.kind == "gate" and pin == behaviour.gated:
+                gates.append(name)
+                net = self.net(name, behaviour.clock)
+                continue
+            if behaviour.kind == "comb" and len(behaviour.inputs) == 1 and pin in behaviour.functions:
+                word = table(behaviour.functions[pin], [0b10], 0b11)
+                if word in (0b10, 0b01):
+                    polarity ^= word == 0b01
+                    net = self.net(name, behaviour.inputs[0])
+                    continue
+            return f"{name}/{pin}", polarity, gates
+        raise InputError(f"{self.path}: clock net {net} loops")
+
+
 # the two netlists on one graph
 
-def load(path, library):
-    check_syntax(path)
-    try:
-        model = Model(Netlist(path), library)
-    except SystemExit as error:
-        raise InputError(str(error.code))
-    drivers = {}
-    for name, (master, connections) in model.netlist.instances.items():
-        cell = library[master]
-        for pin, nets in connections.items():
-            direction = cell.directions.get(pin)
-            if direction is None:
-                raise InputError(f"{path}: {name}: {master} has no pin {pin}")
-            if cell.kind == "comb" and len(nets) > 1:
-                raise InputError(f"{path}: {name}: pin {pin} of {master} is connected to {len(nets)} bits")
-            if direction == "output":
-                for net in nets:
-                    if net in ("const0", "const1") or net in drivers or net in model.netlist.inputs:
-                        raise InputError(f"{path}: net {net} has more than one driver ({name}/{pin})")
-                    drivers[net] = name
-        if cell.kind == "comb":
-            for pin, direction in cell.directions.items():
-                if direction == "input" and not connections.get(pin):
-                    raise InputError(f"{path}: {name}: input {pin} of {master} is not connected")
-    return model
+class Literals:
+    """Literals of one netlist's nets and compare points on the shared graph."""
 
+    def __init__(self, side, graph, leaves, kept, undriven):
+        self.side = side
+        self.graph = graph
+        self.leaves = leaves
+        self.undriven = undriven
+        literal = {"const0": 0, "const1": 1}
+        self.literal = literal
+        for port in side.netlist.inputs:
+            if port in side.constant:
+                literal[port] = side.constant[port]
+            else:
+                literal[port] = leaves.setdefault(("port", port), graph.input())
+        instances = side.netlist.instances
+        for name in sorted(kept):
+            behaviour = side.behaviour(name)
+            if behaviour.kind == "comb":
+                continue
+            connections = instances[name][1]
+            if behaviour.kind in REGISTER_KINDS:
+                state = leaves.setdefault(("register", name), graph.input())
+                for pin, tree in behaviour.states.items():
+                    if connections.get(pin):
+                        literal[connections[pin][0]] = graph.evaluate(tree, [state])
+            else:
+                for pin in behaviour.outputs:
+                    for bit_pin, net in pin_bits(pin, connections.get(pin, [])):
+                        literal[net] = leaves.setdefault((behaviour.kind, name, bit_pin), graph.input())
+        for name in side.model.order:
+            if name not in kept:
+                continue
+            behaviour = side.behaviour(name)
+            connections = instances[name][1]
+            reads = set(side.input_nets(name))
+            nets = [connections[pin][0] for pin in behaviour.inputs]
+            values = [self.net_literal(net) if net in reads else 0 for net in nets]
+            for pin in behaviour.functions:
+                if connections.get(pin):
+                    literal[connections[pin][0]] = self.apply(behaviour, pin, values)
 
-def build(model, graph, library, trees, leaves, label, undriven):
-    literal = {"const0": 0, "const1": 1}
-    for net, key in model.leaves.items():
-        if key[0] == "register":
-            state = leaves.setdefault(("register", key[1]), graph.input())
-            literal[net] = state ^ 1 if key[2].startswith("QN") else state
-        else:
-            literal[net] = leaves.setdefault(key, graph.input())
+    def net_literal(self, net):
+        if net not in self.literal:
+            self.undriven.append((self.side.label, net))
+            self.literal[net] = self.graph.input()
+        return self.literal[net]
 
-    def net_literal(net):
-        if net not in literal:
-            undriven.append((label, net))
-            literal[net] = graph.input()
-        return literal[net]
+    def apply(self, behaviour, function, values):
+        tree = behaviour.functions[function]
+        pattern = tuple(value if value in (0, 1) else None for value in values)
+        if all(item is None for item in pattern):
+            return self.graph.evaluate(tree, values)
+        result = reduce((behaviour.master, function), tree, pattern)
+        if result[0] == "const":
+            return result[1]
+        if result[0] == "in":
+            return values[result[1]] ^ result[2]
+        return self.graph.evaluate(tree, [values[index] if fixed is None else fixed
+                                          for index, fixed in enumerate(result[1])])
 
-    instances = model.netlist.instances
-    for name in model.order:
-        master, connections = instances[name]
-        if master not in trees:
-            cell = library[master]
-            inputs = sorted(p for p, d in cell.directions.items() if d == "input")
-            try:
-                trees[master] = (inputs, {pin: parse_function(text, inputs) for pin, text in cell.functions.items()
-                                          if cell.directions.get(pin) == "output"})
-            except ValueError as error:
-                raise InputError(f"Liberty cell {master}: {error}")
-        inputs, outputs = trees[master]
-        values = [net_literal(connections[pin][0]) for pin in inputs]
-        for pin, tree in outputs.items():
-            if connections.get(pin):
-                literal[connections[pin][0]] = graph.evaluate(tree, values)
-    return net_literal
+    def pin_values(self, name, behaviour, functions):
+        """Literals of a cell's input pins, where its functions read them."""
+        side = self.side
+        nets = [side.net(name, pin) for pin in behaviour.inputs]
+        pattern = tuple(side.constant.get(net) if net else None for net in nets)
+        used = set()
+        for function in functions:
+            used |= read_inputs(reduce((behaviour.master, function), behaviour.functions[function], pattern), len(nets))
+        values = []
+        for index, net in enumerate(nets):
+            if pattern[index] is not None:
+                values.append(pattern[index])
+            elif index not in used:
+                values.append(0)
+            elif net is None:
+                values.append(self.net_literal(f"{name}/{behaviour.inputs[index]}"))
+            else:
+                values.append(self.net_literal(net))
+        return values
+
+    def clock(self, name, pin):
+        """The source of a clock pin and the literal that enables its edges."""
+        source, polarity, gates = self.side.clock_path(self.side.net(name, pin))
+        enable = 1
+        for gate in gates:
+            if gate not in self.enables:
+                behaviour = self.side.behaviour(gate)
+                values = self.pin_values(gate, behaviour, ["enable"])
+                self.enables[gate] = self.apply(behaviour, "enable", values)
+            enable = self.graph.conjoin(enable, self.common.get(gate, self.enables[gate]))
+        return source, polarity, enable
+
+    def points(self, names, outputs, common=None):
+        """Compare points and clock sources. A clock gate in common, one that
+        the other netlist's registers also pass, enters with the other
+        netlist's enable, so that registers behind it stay alike in structure,
+        and its own enable becomes a compare point."""
+        points, clocks = {}, {}
+        self.enables = {}
+        self.common = common or {}
+        graph = self.graph
+        for name in names:
+            behaviour = self.side.behaviour(name)
+            if behaviour.kind in REGISTER_KINDS:
+                functions = sorted(behaviour.functions)
+                values = self.pin_values(name, behaviour, functions)
+                source, polarity, enable = self.clock(name, behaviour.clock)
+                clocks[(name, behaviour.clock)] = (source, polarity ^ behaviour.negative)
+                update = self.apply(behaviour, "next", values)
+                if behaviour.kind == "flop":
+                    # gates on the clock path let the flop load only while all are enabled,
+                    # so a gate that one netlist adds compares as logic
+                    state = self.leaves[("register", name)]
+                    points[(name, "next")] = graph.choose(enable, update, state)
+                else:
+                    points[(name, "next")] = update
+                    points[(name, f"{behaviour.clock}:enable")] = enable
+                for function in ("set", "reset"):
+                    if function in behaviour.functions:
+                        points[(name, function)] = self.apply(behaviour, function, values)
+            else:
+                connections = self.side.netlist.instances[name][1]
+                for pin in behaviour.inputs:
+                    for bit_pin, net in pin_bits(pin, connections.get(pin, [])):
+                        points[(name, bit_pin)] = self.net_literal(net)
+                for pin in behaviour.clocks:
+                    source, polarity, enable = self.clock(name, pin)
+                    clocks[(name, pin)] = (source, polarity)
+                    points[(name, f"{pin}:enable")] = enable
+        for port in outputs:
+            points[("PORT", port)] = self.net_literal(port)
+        for gate in self.common:
+            if gate in self.enables:
+                points[(gate, "enable")] = self.enables[gate]
+        return points, clocks
 
 
 def point_name(point):
@@ -409,33 +907,41 @@ def point_name(point):
     return f"port {pin}" if name == "PORT" else f"{name}/{pin}"
 
 
-def compare_boundaries(gold, revised):
-    """Items that exist in one netlist only, or whose clocks differ."""
-    problems = []
-    sides = (("gold", gold, revised), ("revised", revised, gold))
-    for label, model, other in sides:
-        for name, kind in sorted(model.kinds.items()):
-            if kind != "comb" and name not in other.kinds:
-                problems.append(("only-" + label, f"{'register' if kind in ('flop', 'latch') else kind} {name}"))
-        for port in sorted(set(model.netlist.inputs) - set(other.netlist.inputs)):
-            problems.append(("only-" + label, f"input port {port}"))
-        for point in sorted(set(model.points) - set(other.points)):
-            if point[0] == "PORT" or point[0] in other.kinds:
-                problems.append(("only-" + label, f"compare point {point_name(point)}"))
-        for point in sorted(set(model.clock_sources) - set(other.clock_sources)):
-            if point[0] in other.kinds:
-                problems.append(("only-" + label, f"clock pin {point_name(point)}"))
-    for name, kind in sorted(gold.kinds.items()):
-        if kind != "comb" and name in revised.kinds and revised.kinds[name] != kind:
-            problems.append(("kind-differs", f"{name} is a {kind} in gold and a {revised.kinds[name]} in revised"))
-    clock_points = 0
-    for point in sorted(set(gold.clock_sources) & set(revised.clock_sources)):
-        clock_points += 1
-        source, other_source = gold.clock_sources[point], revised.clock_sources[point]
-        if source != other_source or source == "undriven":
-            problems.append(("clock-differs", f"{point_name(point)} is clocked from {source} in gold "
-                                              f"and from {other_source} in revised"))
-    return problems, clock_points
+def match_ports(patterns, ports, what):
+    matched = []
+    for pattern in patterns:
+        found = [port for port in ports if fnmatch.fnmatchcase(port, pattern)]
+        if not found:
+            raise InputError(f"no {what} matches {pattern}")
+        matched += found
+    return matched
+
+
+def read_map(pairs, path):
+    entries = []
+    for pair in pairs:
+        if pair.count("=") != 1 or not all(pair.split("=")):
+            raise InputError(f"map: expected NAME=NAME, not {pair!r}")
+        entries.append(tuple(pair.split("=")))
+    if path:
+        try:
+            with open(path) as stream:
+                for number, line in enumerate(stream, 1):
+                    fields = line.split("#", 1)[0].split()
+                    if not fields:
+                        continue
+                    if len(fields) != 2:
+                        raise InputError(f"{path}:{number}: expected two names")
+                    entries.append(tuple(fields))
+        except OSError as error:
+            raise InputError(f"map: {error}")
+    renames = {}
+    for old, new in entries:
+        old, new = old.lstrip("\\"), new.lstrip("\\")
+        if old in renames or new in renames.values():
+            raise InputError(f"map: {old} or {new} is named twice")
+        renames[old] = new
+    return renames
 
 
 # random simulation
@@ -564,12 +1070,19 @@ def main():
     parser.add_argument("gold", help="the reference netlist")
     parser.add_argument("revised", help="the netlist under check")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("-o", "--output", help="report of every compare point")
+    parser.add_argument("-o", "--output", help="report of every compare point and of the cells left out")
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for ABC, over all its runs")
     parser.add_argument("--rounds", type=int, default=8, help="random simulation rounds")
     parser.add_argument("--width", type=int, default=1024, help="patterns a simulation round")
     parser.add_argument("--work", help="folder that keeps the miters and ABC's log")
+    parser.add_argument("--map", action="append", default=[], metavar="REVISED=GOLD",
+                        help="gives a register of the revised netlist the name of one in the gold netlist")
+    parser.add_argument("--map-file", help="pairs as for --map, the revised name and the gold name on a line")
+    parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
+                        help="holds the input ports that match PORT at 0 or 1 in both netlists")
+    parser.add_argument("--drop-output", action="append", default=[], metavar="PORT",
+                        help="leaves the output ports that match PORT out of the comparison")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -581,29 +1094,137 @@ def main():
             library = read_liberty(args.liberty)
         except (OSError, UnicodeDecodeError, EOFError) as error:
             raise InputError(f"Liberty: {error}")
-        gold = load(args.gold, library)
-        revised = load(args.revised, library)
+        renames = read_map(args.map, args.map_file)
+        gold = Side("gold", args.gold, library)
+        revised = Side("revised", args.revised, library, renames)
+        for new in renames.values():
+            master = gold.netlist.instances.get(new, (None,))[0]
+            if master not in library or library[master].kind not in REGISTER_KINDS:
+                raise InputError(f"map: {new} is no register of the gold netlist")
+        sides = (gold, revised)
+
+        # what the comparison reads of each cell
+        masters = {master for side in sides for master, _ in side.netlist.instances.values()}
+        try:
+            sequential = read_sequential(args.liberty, {m for m in masters if library[m].kind in ("flop", "latch", "gate")})
+        except (OSError, UnicodeDecodeError, EOFError, ValueError) as error:
+            raise InputError(f"Liberty: {error}")
+        behaviours = {master: Behaviour(master, library[master], sequential.get(master)) for master in sorted(masters)}
+        for side in sides:
+            side.read_behaviours(behaviours)
+
+        # held inputs and dropped outputs
+        held = {}
+        inputs = sorted(set(gold.netlist.inputs) | set(revised.netlist.inputs))
+        for item in args.hold:
+            pattern, _, value = item.partition("=")
+            if not pattern or value not in ("0", "1"):
+                raise InputError(f"hold: expected PORT=0 or PORT=1, not {item!r}")
+            for port in match_ports([pattern], inputs, "input port"):
+                held[port] = int(value)
+        dropped = set(match_ports(args.drop_output, sorted(set(gold.netlist.outputs) | set(revised.netlist.outputs)),
+                                  "output port"))
+        outputs = {side.label: [port for port in side.netlist.outputs if port not in dropped] for side in sides}
+        for side in sides:
+            side.propagate(held)
+
+        # registers and macros that some output depends on in either netlist
+        problems = []
+        compared, differing_kinds = set(), set()
+        observed = {side.label: side.observe([], outputs[side.label])[0] for side in sides}
+        for side, other in ((gold, revised), (revised, gold)):
+            for name in sorted(observed[side.label]):
+                kind = side.kinds[name]
+                if kind not in COMPARED_KINDS:
+                    continue
+                if name not in other.kinds:
+                    problems.append(("only-" + side.label, f"{kind_name(kind)} {name}"))
+                elif other.kinds[name] != kind:
+                    differing_kinds.add(name)
+                else:
+                    compared.add(name)
+        for name in sorted(differing_kinds):
+            problems.append(("kind-differs", f"{name} is a {gold.kinds[name]} in gold and a {revised.kinds[name]} in revised"))
+        compared = sorted(compared)
+
+        # cells that no compare point depends on are left out
+        kept, left_out = {}, []
+        for side, other in ((gold, revised), (revised, gold)):
+            cells, ports = side.observe(compared, outputs[side.label])
+            kept[side.label] = cells
+            for name in sorted(set(side.netlist.instances) - cells):
+                left_out.append((side.label, name, side.netlist.instances[name][0]))
+            for port in sorted(set(side.netlist.inputs) - set(other.netlist.inputs)):
+                if port in ports and port not in held:
+                    problems.append(("only-" + side.label, f"input port {port}"))
+                else:
+                    left_out.append((side.label, f"input port {port}", "port"))
+            for port in sorted(set(outputs[side.label]) - set(outputs[other.label])):
+                problems.append(("only-" + side.label, f"output port {port}"))
 
         graph = Graph()
         leaves = {}
-        trees = {}
         undriven = []
-        gold_literal = build(gold, graph, library, trees, leaves, "gold", undriven)
-        revised_literal = build(revised, graph, library, trees, leaves, "revised", undriven)
+        gold_literals = Literals(gold, graph, leaves, kept["gold"], undriven)
+        revised_literals = Literals(revised, graph, leaves, kept["revised"], undriven)
+        gold_points, gold_clocks = gold_literals.points(compared, outputs["gold"])
+        common = {gate: literal for gate, literal in gold_literals.enables.items() if revised.kinds.get(gate) == "gate"}
+        revised_points, revised_clocks = revised_literals.points(compared, outputs["revised"], common)
+        for gate in common:
+            if (gate, "enable") in revised_points:
+                gold_points[(gate, "enable")] = common[gate]
     except InputError as error:
         print(f"netlist_equiv: {error}", file=sys.stderr)
         return 2
 
-    problems, clock_points = compare_boundaries(gold, revised)
-    shared = sorted(set(gold.points) & set(revised.points))
-    literals = {}
-    for point in shared:
-        literals[point] = graph.exclusive(gold_literal(gold.points[point]), revised_literal(revised.points[point]))
+    # a register without a set or reset pin has them at 0
+    for points, other, label in ((gold_points, revised_points, "gold"), (revised_points, gold_points, "revised")):
+        for point in sorted(set(points) - set(other)):
+            if point[1] in ("set", "reset"):
+                other[point] = 0
+            elif point[0] != "PORT":
+                problems.append(("only-" + label, f"compare point {point_name(point)}"))
+    shared = sorted(set(gold_points) & set(revised_points))
+    if not shared:
+        problems.append(("no-points", "no compare point is left in both netlists"))
+    literals = {point: graph.exclusive(gold_points[point], revised_points[point]) for point in shared}
+
+    clock_points = 0
+    for point in sorted(set(gold_clocks) | set(revised_clocks)):
+        if point not in gold_clocks or point not in revised_clocks:
+            label = "gold" if point in gold_clocks else "revised"
+            problems.append(("only-" + label, f"clock pin {point_name(point)}"))
+            continue
+        clock_points += 1
+        (source, polarity), (other_source, other_polarity) = gold_clocks[point], revised_clocks[point]
+        if source != other_source or polarity != other_polarity or source in ("undriven", "an unconnected pin"):
+            edges = ("", ", inverted")
+            problems.append(("clock-differs", f"{point_name(point)} is clocked from {source}{edges[polarity]} in gold "
+                                              f"and from {other_source}{edges[other_polarity]} in revised"))
     for label, net in sorted(set(undriven)):
         problems.append(("undriven", f"net {net} in {label} is read but has no driver"))
+
     names = {}
     for key, literal in leaves.items():
         names[literal >> 1] = key[1] if key[0] in ("register", "port") else f"{key[1]}/{key[2]}"
+    for side in sides:
+        notes = []
+        if side.physical:
+            notes.append(f"{len(side.physical)} cells without connections or Liberty (tap cells) not read")
+        if side.renamed:
+            notes.append(f"{side.renamed} registers renamed by the map")
+        if notes:
+            print(f"netlist_equiv: {side.label}: {', '.join(notes)}")
+    if held or dropped:
+        print(f"netlist_equiv: {len(held)} input ports held "
+              f"({', '.join(f'{port}={value}' for port, value in sorted(held.items()))}), "
+              f"{len(dropped)} output ports dropped")
+    counted = []
+    for side in sides:
+        cells = [name for label, name, master in left_out if label == side.label and master != "port"]
+        registers = sum(1 for name in cells if side.kinds[name] in REGISTER_KINDS)
+        counted.append(f"{len(cells)} cells of {side.label} ({registers} registers)")
+    print(f"netlist_equiv: left out as unobservable: {', '.join(counted)}")
     print(f"netlist_equiv: {len(gold.netlist.instances)} and {len(revised.netlist.instances)} cells, "
           f"{len(leaves)} shared leaves, {len(graph.left) - 1 - len(graph.inputs)} AND nodes, "
           f"{len(shared)} compare points ({time.monotonic() - started:.0f} s)")
@@ -662,6 +1283,8 @@ def main():
     lines = [f"{status[point]}\t{point_name(point)}\t{method[point]}" for point in shared]
     lines += [f"{kind}\t{text}" for kind, text in problems]
     failing = [line for line in lines if not line.startswith("proved\t")]
+    lines += [f"unobservable\t{label}\t{name}" + ("" if master == "port" else f"\t{master}")
+              for label, name, master in left_out]
     if args.output:
         with open(args.output, "w") as stream:
             stream.write("\n".join(lines) + "\n")

@@ -1,11 +1,13 @@
 """Tests of scripts/netlist_equiv.py on small netlists that the tests write.
 
-Each netlist registers a wide AND of its inputs. Trees of different shape
-reach ABC, since neither structure nor random simulation settles them, and a
-difference on one input pattern in 2^24 is missed by simulation and must be
-found by ABC."""
+The first netlists register a wide AND of their inputs. Trees of different
+shape reach ABC, since neither structure nor random simulation settles them,
+and a difference on one input pattern in 2^24 is missed by simulation and
+must be found by ABC. The others are a small block with a clock gate and two
+registers, as synthesis and as the placed database write it."""
 
 import os
+import re
 import subprocess
 import sys
 
@@ -72,9 +74,10 @@ def netlist(tmp_path, name, build):
     return str(path)
 
 
-def compare(tmp_path, gold, revised):
+def compare(tmp_path, gold, revised, *options, liberty=LIBERTY):
     return subprocess.run([sys.executable, os.path.join(ROOT, "scripts/netlist_equiv.py"), gold, revised,
-                           "--liberty", LIBERTY, "--work", str(tmp_path / "work"), "-o", str(tmp_path / "points.tsv")],
+                           "--liberty", liberty, "--work", str(tmp_path / "work"), "-o", str(tmp_path / "points.tsv"),
+                           *options],
                           capture_output=True, text=True, timeout=600)
 
 
@@ -84,7 +87,7 @@ def test_trees_of_other_shape_are_proved_by_abc(tmp_path):
     result = compare(tmp_path, gold, revised)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "go to ABC" in result.stdout and ", 0 go to ABC" not in result.stdout
-    assert "proved\tr1$_DFF_P_/D\tABC" in (tmp_path / "points.tsv").read_text()
+    assert "proved\tr1$_DFF_P_/next\tABC" in (tmp_path / "points.tsv").read_text()
     assert result.stdout.rstrip().endswith("PASS")
 
 
@@ -98,7 +101,7 @@ def test_difference_on_one_pattern_is_found_by_abc(tmp_path):
     revised = netlist(tmp_path, "revised", flipped)
     result = compare(tmp_path, gold, revised)
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "differs\tr1$_DFF_P_/D\tABC" in (tmp_path / "points.tsv").read_text()
+    assert "differs\tr1$_DFF_P_/next\tABC" in (tmp_path / "points.tsv").read_text()
     assert result.stdout.rstrip().endswith("FAIL")
 
 
@@ -127,3 +130,332 @@ def test_missing_abc_is_no_pass(tmp_path):
                             capture_output=True, text=True, timeout=600)
     assert result.returncode == 1
     assert "undecided" in result.stdout and result.stdout.rstrip().endswith("FAIL")
+
+
+# the small block, as synthesis and as the placed database write it
+
+EXTRA_CELLS = """
+  cell (BUFx2_ASAP7_75t_R) {
+    pin (A) {
+      direction : input ;
+    }
+    pin (Y) {
+      direction : output ;
+      function : "A" ;
+    }
+  }
+  cell (TIELOx1_ASAP7_75t_R) {
+    pin (L) {
+      direction : output ;
+      function : "0" ;
+    }
+  }
+  cell (TIEHIx1_ASAP7_75t_R) {
+    pin (H) {
+      direction : output ;
+      function : "1" ;
+    }
+  }
+  cell (SDFHx1_ASAP7_75t_R) {
+    ff (IQN,IQNN) {
+      clocked_on : "CLK" ;
+      next_state : "(!D * !SE) + (!D * !SI) + (SE * !SI)" ;
+    }
+    pin (CLK) {
+      direction : input ;
+      clock : true ;
+    }
+    pin (D) {
+      direction : input ;
+    }
+    pin (SE) {
+      direction : input ;
+    }
+    pin (SI) {
+      direction : input ;
+    }
+    pin (QN) {
+      direction : output ;
+      function : "IQN" ;
+    }
+  }
+  cell (ICGx1_ASAP7_75t_R) {
+    clock_gating_integrated_cell : latch_posedge_precontrol ;
+    pin (IQ) {
+      direction : internal ;
+    }
+    pin (CLK) {
+      clock : true ;
+      clock_gate_clock_pin : true ;
+      direction : input ;
+    }
+    pin (ENA) {
+      clock_gate_enable_pin : true ;
+      direction : input ;
+    }
+    pin (SE) {
+      clock_gate_test_pin : true ;
+      direction : input ;
+    }
+    pin (GCLK) {
+      clock_gate_out_pin : true ;
+      direction : output ;
+      state_function : "CLK & IQ" ;
+    }
+  }
+"""
+
+
+def block_liberty(tmp_path):
+    text = open(LIBERTY).read().rstrip()
+    assert text.endswith("}")
+    path = tmp_path / "cells.lib"
+    path.write_text(text[:-1] + EXTRA_CELLS + "}\n")
+    return str(path)
+
+
+def module(cells, inputs=("clk", "en", "scan_en", "scan_in", "a", "b"), outputs=("y1", "y2", "scan_out")):
+    nets = {net for cell in cells for net in re.findall(r"\.\w+\((\w+)\)", cell)}
+    lines = [f"module top({', '.join(inputs + outputs)});"]
+    lines += [f"  input {port};" for port in inputs] + [f"  output {port};" for port in outputs]
+    lines += [f"  wire {net};" for net in sorted(nets - set(inputs) - set(outputs))]
+    lines += [f"  {cell};" for cell in cells] + ["endmodule", ""]
+    return "\n".join(lines)
+
+
+# r1 registers a AND b behind the unit's clock gate, and r2 loads a XOR b
+# when en is high and holds otherwise
+SYNTHESIZED = [
+    "ICGx1_ASAP7_75t_R \\u_gate.u_icg  (.CLK(clk), .ENA(en), .SE(scan_en), .GCLK(gclk))",
+    "NAND2xp5_ASAP7_75t_R c0 (.A(a), .B(b), .Y(n0))",
+    "INVx1_ASAP7_75t_R c1 (.A(n0), .Y(d1))",
+    "DFFHQNx1_ASAP7_75t_R \\r1$_DFF_P_  (.CLK(gclk), .D(d1), .QN(q1n))",
+    "INVx1_ASAP7_75t_R c2 (.A(q1n), .Y(y1))",
+    "XOR2xp5_ASAP7_75t_R c3 (.A(a), .B(b), .Y(x))",
+    "INVx1_ASAP7_75t_R c4 (.A(q2n), .Y(q2))",
+    "INVx1_ASAP7_75t_R c5 (.A(en), .Y(hold))",
+    "NAND2xp5_ASAP7_75t_R c6 (.A(en), .B(x), .Y(load_n))",
+    "NAND2xp5_ASAP7_75t_R c7 (.A(hold), .B(q2), .Y(keep_n))",
+    "NAND2xp5_ASAP7_75t_R c8 (.A(load_n), .B(keep_n), .Y(d2))",
+    "DFFHQNx1_ASAP7_75t_R \\r2$_DFF_P_  (.CLK(clk), .D(d2), .QN(q2n))",
+    "INVx1_ASAP7_75t_R c9 (.A(q2n), .Y(y2))",
+    "TIELOx1_ASAP7_75t_R t0 (.L(zero))",
+    "BUFx2_ASAP7_75t_R c10 (.A(zero), .Y(scan_out))",
+]
+
+
+def placed(d1="net_d1_buf", enable="en"):
+    return [
+        "BUFx2_ASAP7_75t_R input1 (.A(scan_en), .Y(net_se))",
+        "BUFx2_ASAP7_75t_R input2 (.A(scan_in), .Y(net_si))",
+        "ICGx1_ASAP7_75t_R \\u_gate.u_icg  (.CLK(clk), .ENA(en), .SE(net_se), .GCLK(net_gclk))",
+        "NAND2xp5_ASAP7_75t_R c0 (.A(a), .B(b), .Y(net_n0))",
+        "INVx1_ASAP7_75t_R c1 (.A(net_n0), .Y(net_d1))",
+        "BUFx2_ASAP7_75t_R rebuffer1 (.A(net_d1), .Y(net_d1_buf))",
+        "TIELOx1_ASAP7_75t_R spare_tie_0 (.L(spare_lo))",
+        "SDFHx1_ASAP7_75t_R spare_dff_0 (.CLK(net_gclk), .D(spare_lo), .SE(net_se), .SI(net_si), .QN(spare_qn))",
+        f"SDFHx1_ASAP7_75t_R \\r1$_DFF_P_  (.CLK(net_gclk), .D({d1}), .SE(net_se), .SI(spare_qn), .QN(net_q1n))",
+        "INVx1_ASAP7_75t_R c2 (.A(net_q1n), .Y(y1))",
+        "XOR2xp5_ASAP7_75t_R c3 (.A(a), .B(b), .Y(net_x))",
+        "INVx1_ASAP7_75t_R c4 (.A(net_q2n), .Y(net_q2))",
+        "INVx1_ASAP7_75t_R c5 (.A(en), .Y(net_hold))",
+        "NAND2xp5_ASAP7_75t_R c6 (.A(en), .B(net_x), .Y(net_load_n))",
+        "NAND2xp5_ASAP7_75t_R c7 (.A(net_hold), .B(net_q2), .Y(net_keep_n))",
+        "NAND2xp5_ASAP7_75t_R c8 (.A(net_load_n), .B(net_keep_n), .Y(net_d2))",
+        f"ICGx1_ASAP7_75t_R clock_gate_0 (.CLK(clk), .ENA({enable}), .SE(net_se), .GCLK(clock_gate_0_clk))",
+        "SDFHx1_ASAP7_75t_R \\r2$_DFF_P_  (.CLK(clock_gate_0_clk), .D(net_d2), .SE(net_se), .SI(net_q1n), .QN(net_q2n))",
+        "INVx1_ASAP7_75t_R c9 (.A(net_q2n), .Y(y2))",
+        "BUFx2_ASAP7_75t_R output1 (.A(net_q2n), .Y(scan_out))",
+        "TIELOx1_ASAP7_75t_R t0 (.L(net_zero))",
+        "TIELOx1_ASAP7_75t_R t0_1 (.L(net_zero_1))",
+        "TAPCELL_ASAP7_75t_R TAP_0 ()",
+    ]
+
+
+SCAN_OPTIONS = ("--hold", "scan_en=0", "--drop-output", "scan_out*")
+
+
+def write(tmp_path, name, cells):
+    path = tmp_path / f"{name}.v"
+    path.write_text(module(cells))
+    return str(path)
+
+
+def points(tmp_path):
+    return (tmp_path / "points.tsv").read_text()
+
+
+def test_placed_netlist_proves_with_scan_enable_held_and_scan_output_dropped(tmp_path):
+    liberty = block_liberty(tmp_path)
+    gold = write(tmp_path, "synth", SYNTHESIZED)
+    revised = write(tmp_path, "place", placed())
+    result = compare(tmp_path, gold, revised, *SCAN_OPTIONS, liberty=liberty)
+    assert result.returncode == 0, result.stdout + result.stderr
+    report = points(tmp_path)
+    for line in ("proved\tr1$_DFF_P_/next\tstructure", "proved\tr2$_DFF_P_/next\tABC",
+                 "proved\tu_gate.u_icg/enable\tstructure", "proved\tport y2\tstructure"):
+        assert line in report
+    assert "scan_out" not in report.replace("unobservable", "")
+    assert "left out as unobservable: 2 cells of gold (0 registers), 6 cells of revised (1 registers)" in result.stdout
+    for name in ("spare_dff_0", "input2", "output1"):
+        assert f"unobservable\trevised\t{name}\t" in report
+    assert "1 cells without connections" in result.stdout
+    assert "1 input ports held (scan_en=0), 1 output ports dropped" in result.stdout
+    assert result.stdout.rstrip().endswith("PASS")
+
+
+def test_placed_netlist_fails_with_scan_enable_free_or_scan_output_kept(tmp_path):
+    liberty = block_liberty(tmp_path)
+    gold = write(tmp_path, "synth", SYNTHESIZED)
+    revised = write(tmp_path, "place", placed())
+    free = compare(tmp_path, gold, revised, "--drop-output", "scan_out*", liberty=liberty)
+    assert free.returncode == 1, free.stdout + free.stderr
+    assert "differs\tr1$_DFF_P_/next" in points(tmp_path)
+    kept = compare(tmp_path, gold, revised, "--hold", "scan_en=0", liberty=liberty)
+    assert kept.returncode == 1, kept.stdout + kept.stderr
+    assert "differs\tport scan_out" in points(tmp_path)
+    assert "proved\tr1$_DFF_P_/next" in points(tmp_path)
+
+
+def test_scan_flop_with_d_on_the_chain_fails(tmp_path):
+    liberty = block_liberty(tmp_path)
+    gold = write(tmp_path, "synth", SYNTHESIZED)
+    revised = write(tmp_path, "place", placed(d1="net_si"))
+    result = compare(tmp_path, gold, revised, *SCAN_OPTIONS, liberty=liberty)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "differs\tr1$_DFF_P_/next" in points(tmp_path)
+    assert result.stdout.rstrip().endswith("FAIL")
+
+
+def test_added_clock_gate_on_a_wrong_enable_fails(tmp_path):
+    liberty = block_liberty(tmp_path)
+    gold = write(tmp_path, "synth", SYNTHESIZED)
+    revised = write(tmp_path, "place", placed(enable="b"))
+    result = compare(tmp_path, gold, revised, *SCAN_OPTIONS, liberty=liberty)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "differs\tr2$_DFF_P_/next" in points(tmp_path)
+
+
+def test_hold_or_drop_that_matches_no_port_fails(tmp_path):
+    liberty = block_liberty(tmp_path)
+    gold = write(tmp_path, "synth", SYNTHESIZED)
+    revised = write(tmp_path, "place", placed())
+    for options in (("--hold", "scan_enable=0"), ("--hold", "scan_en=x"), ("--drop-output", "scan_o[0-9]")):
+        result = compare(tmp_path, gold, revised, *options, liberty=liberty)
+        assert result.returncode == 2, options
+        assert "netlist_equiv:" in result.stderr
+
+
+def test_scan_flop_of_the_platform_loads_d_when_scan_enable_is_low():
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import netlist_equiv
+    flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    path = os.path.join(flow, "platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
+    masters = {"SDFHx1_ASAP7_75t_R", "DFFHQNx1_ASAP7_75t_R"}
+    library = netlist_equiv.read_liberty([path])
+    sequential = netlist_equiv.read_sequential([path], masters)
+    scan = netlist_equiv.Behaviour("SDFHx1_ASAP7_75t_R", library["SDFHx1_ASAP7_75t_R"],
+                                   sequential["SDFHx1_ASAP7_75t_R"])
+    assert scan.inputs == ["D", "SE", "SI"] and scan.clock == "CLK"
+    low = netlist_equiv.reduce(("scan", "next"), scan.functions["next"], (None, 0, None))
+    high = netlist_equiv.reduce(("scan", "next"), scan.functions["next"], (None, 1, None))
+    assert low == ("in", 0, 0) and high == ("in", 2, 0)
+    plain = netlist_equiv.Behaviour("DFFHQNx1_ASAP7_75t_R", library["DFFHQNx1_ASAP7_75t_R"],
+                                    sequential["DFFHQNx1_ASAP7_75t_R"])
+    assert netlist_equiv.reduce(("plain", "next"), plain.functions["next"], (None,)) == ("in", 0, 0)
+    assert scan.states["QN"] == plain.states["QN"] == ("not", ("in", 0))
+
+
+# spare cells: tied inputs, open outputs, flops on the gated clock
+
+SPARES = [
+    "TIELOx1_ASAP7_75t_R spare_tie_lo (.L(spare_lo))",
+    "TIEHIx1_ASAP7_75t_R spare_tie_hi (.H(spare_hi))",
+    "INVx1_ASAP7_75t_R spare_inv_0 (.A(spare_lo), .Y(spare_inv_0_y))",
+    "NAND2xp5_ASAP7_75t_R spare_nand2_0 (.A(spare_lo), .B(spare_hi), .Y(spare_nand2_0_y))",
+    "DFFHQNx1_ASAP7_75t_R spare_dff_0 (.CLK(gclk), .D(spare_lo), .QN(spare_dff_0_qn))",
+    "INVx1_ASAP7_75t_R spare_inv_1 (.A(spare_dff_0_qn), .Y(spare_inv_1_y))",
+    "DFFHQNx1_ASAP7_75t_R spare_dff_1 (.CLK(gclk), .D(spare_inv_1_y), .QN(spare_dff_1_qn))",
+    "XOR2xp5_ASAP7_75t_R unread_0 (.A(a), .B(q1n), .Y(unread_0_y))",
+]
+
+
+def test_unobservable_spares_in_one_netlist_pass(tmp_path):
+    liberty = block_liberty(tmp_path)
+    gold = write(tmp_path, "synth", SYNTHESIZED)
+    revised = write(tmp_path, "spares", SYNTHESIZED + SPARES)
+    result = compare(tmp_path, gold, revised, liberty=liberty)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "left out as unobservable: 0 cells of gold (0 registers), 8 cells of revised (2 registers)" in result.stdout
+    report = points(tmp_path)
+    for name in ("spare_dff_0", "spare_dff_1", "spare_inv_1", "spare_tie_lo", "unread_0"):
+        assert f"unobservable\trevised\t{name}\t" in report
+    assert "spare_dff_1/next" not in report
+
+
+def test_spare_that_reaches_a_register_fails(tmp_path):
+    liberty = block_liberty(tmp_path)
+    gold = write(tmp_path, "synth", SYNTHESIZED)
+    rewired = [cell.replace(".D(d1)", ".D(spare_y)") for cell in SYNTHESIZED]
+    rewired += SPARES + ["NAND2xp5_ASAP7_75t_R spare_nand2_1 (.A(n0), .B(spare_dff_1_qn), .Y(spare_y))"]
+    revised = write(tmp_path, "spares", rewired)
+    result = compare(tmp_path, gold, revised, liberty=liberty)
+    assert result.returncode == 1, result.stdout + result.stderr
+    report = points(tmp_path)
+    assert "only-revised\tregister spare_dff_1" in report and "only-revised\tregister spare_dff_0" in report
+    assert "differs\tr1$_DFF_P_/next" in report
+    assert "unobservable\trevised\tspare_dff_0" not in report
+    assert "unobservable\trevised\tc1\t" in report
+
+
+def test_nothing_left_to_compare_fails(tmp_path):
+    liberty = block_liberty(tmp_path)
+    gold = write(tmp_path, "synth", SYNTHESIZED)
+    result = compare(tmp_path, gold, gold, "--drop-output", "*", liberty=liberty)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "no-points" in points(tmp_path)
+
+
+MAPPED = "spare_dff_3=u_ctrl.scan_empty$_DFFE_PP_"
+
+
+def with_new_register(name):
+    return SYNTHESIZED + [
+        f"DFFHQNx1_ASAP7_75t_R \\{name}  (.CLK(gclk), .D(x), .QN(scan_empty_n))",
+        "NAND2xp5_ASAP7_75t_R c11 (.A(scan_empty_n), .B(a), .Y(n11))",
+    ]
+
+
+def test_mapped_register_passes_and_fails_without_its_map(tmp_path):
+    liberty = block_liberty(tmp_path)
+    gold = write(tmp_path, "synth", [cell.replace(".A(q2n), .Y(y2)", ".A(n11), .Y(y2)")
+                                     for cell in with_new_register("u_ctrl.scan_empty$_DFFE_PP_")])
+    revised = write(tmp_path, "spares", [cell.replace(".A(q2n), .Y(y2)", ".A(n11), .Y(y2)")
+                                         for cell in with_new_register("spare_dff_3")])
+    result = compare(tmp_path, gold, revised, "--map", MAPPED, liberty=liberty)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "proved\tu_ctrl.scan_empty$_DFFE_PP_/next\tstructure" in points(tmp_path)
+    assert "1 registers renamed by the map" in result.stdout
+    (tmp_path / "map.tsv").write_text("# spare flops\nspare_dff_3\tu_ctrl.scan_empty$_DFFE_PP_\n")
+    from_file = compare(tmp_path, gold, revised, "--map-file", str(tmp_path / "map.tsv"), liberty=liberty)
+    assert from_file.returncode == 0, from_file.stdout + from_file.stderr
+    unmapped = compare(tmp_path, gold, revised, liberty=liberty)
+    assert unmapped.returncode == 1
+    report = points(tmp_path)
+    assert "only-gold\tregister u_ctrl.scan_empty$_DFFE_PP_" in report
+    assert "only-revised\tregister spare_dff_3" in report
+
+
+def test_map_naming_a_missing_register_fails(tmp_path):
+    liberty = block_liberty(tmp_path)
+    gold = write(tmp_path, "synth", with_new_register("u_ctrl.scan_empty$_DFFE_PP_"))
+    revised = write(tmp_path, "spares", with_new_register("spare_dff_3"))
+    for pair, message in (("spare_dff_3=u_ctrl.scan_full$_DFFE_PP_", "no register of the gold netlist"),
+                          ("spare_dff_9=u_ctrl.scan_empty$_DFFE_PP_", "no register of the revised netlist"),
+                          ("c0=u_ctrl.scan_empty$_DFFE_PP_", "no register of the revised netlist")):
+        result = compare(tmp_path, gold, revised, "--map", pair, liberty=liberty)
+        assert result.returncode == 2, pair
+        assert message in result.stderr, result.stderr
+    (tmp_path / "map.tsv").write_text("spare_dff_3 u_ctrl.scan_empty$_DFFE_PP_ extra\n")
+    result = compare(tmp_path, gold, revised, "--map-file", str(tmp_path / "map.tsv"), liberty=liberty)
+    assert result.returncode == 2 and "expected two names" in result.stderr
