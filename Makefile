@@ -25,7 +25,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth floorplan place equiv early test units function layout-check ci checks reports signoff signoff-base release release-grade release-views record drc-review clean FORCE
+.PHONY: all synth spares floorplan place equiv early test units function layout-check ci checks reports signoff signoff-base release release-grade release-views record drc-review picture-spares clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -51,18 +51,31 @@ $(BUILD)/synth/imr.v: $(BUILD)/synth/inputs.sha256
 
 synth: $(BUILD)/synth/imr.v
 
+# the spare cell pool, added to the synthesized netlist
+SPARE_NETLIST := $(BUILD)/spares/imr.v
+SPARE_INPUTS := $(BUILD)/synth/imr.v scripts/spares.py scripts/eco_patch.py flow/spare_pool.tsv
+
+$(BUILD)/spares/inputs.sha256: $(BUILD)/synth/imr.v FORCE
+	$(call inputs_changed,$@,$(SPARE_INPUTS))
+
+$(SPARE_NETLIST): $(BUILD)/spares/inputs.sha256
+	$(PYTHON) scripts/spares.py $(BUILD)/synth/imr.v flow/spare_pool.tsv --liberty $(CHECK_LIBS) -o $@.new
+	mv $@.new $@
+
+spares: $(SPARE_NETLIST)
+
 # floorplan: outline, macros, pins, keep-out, taps and power grid
-FLOORPLAN_INPUTS := $(BUILD)/synth/imr.v $(FUNC_SDC) flow/config.mk flow/floorplan.py \
+FLOORPLAN_INPUTS := $(SPARE_NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.py \
   flow/plan.tcl flow/pins.tcl flow/floorplan.tcl flow/keepout.tcl flow/macros.tcl \
   flow/rows.tcl flow/pdn.tcl flow/floorplan_report.tcl $(wildcard flow/scan_swap.tcl) \
   $(wildcard flow/clock_gates.tcl) tools/flow.mk
 
-$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/imr.v FORCE
+$(BUILD)/floorplan/inputs.sha256: $(SPARE_NETLIST) FORCE
 	$(call inputs_changed,$@,$(FLOORPLAN_INPUTS),IMR_CLK_PERIOD=$(IMR_CLK_PERIOD))
 
 $(BUILD)/floorplan/imr.def: $(BUILD)/floorplan/inputs.sha256
 	mkdir -p $(ORFS_RESULTS)
-	cp $(BUILD)/synth/imr.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SPARE_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(call orfs,do-1_synth do-floorplan)
 	$(call picture,$@,$(BUILD)/floorplan/imr.png)
@@ -71,7 +84,7 @@ floorplan: $(BUILD)/floorplan/imr.def
 
 # placement: global, scan stitching, repair and detailed placement, then the checks
 PLACE_INPUTS := $(BUILD)/floorplan/imr.def flow/place.tcl flow/place_report.tcl \
-  flow/check_place.tcl $(wildcard flow/scan_stitch.tcl)
+  flow/check_place.tcl flow/spare_place.tcl $(wildcard flow/scan_stitch.tcl)
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/imr.def FORCE
 	$(call inputs_changed,$@,$(PLACE_INPUTS))
@@ -207,10 +220,11 @@ function:
 	$(SIGNOFF) run signoff/imr.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
 
 # continuous integration: each step in turn, stopping at the first failure
-# The equivalence checker leaves part of the 1 GHz netlist undecided (run
-# 19), so that grade's step stops at the early sign-off and the layout check.
+# The equivalence checker leaves part of the 1 GHz netlist undecided against
+# the RTL (run 19), so that grade's placed netlist is proved against its own
+# synthesized netlist instead.
 CI_STEPS := test units function place equiv early layout-check \
-  place-1ghz early-1ghz layout-check-1ghz
+  place-1ghz netlist-equiv-1ghz early-1ghz layout-check-1ghz
 
 # a step of the 1 GHz grade, in its own build folder
 %-1ghz:
@@ -233,11 +247,12 @@ ci:
 	echo "ci: $$passed passed, 0 failed"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/orfs $(BUILD)/equiv
+	rm -rf $(BUILD)/synth $(BUILD)/spares $(BUILD)/floorplan $(BUILD)/place $(BUILD)/orfs $(BUILD)/equiv $(BUILD)/netlist_equiv
 
 FORCE:
 
 include eco/eco.mk
+include equiv.mk
 -include flow/stages.mk
 include flow/classes.mk
 
@@ -254,3 +269,10 @@ doc/images/$(ECO_LEVEL).png: $(BUILD)/eco/final/imr.png
 	convert $< -resize 640x -colors 64 -strip $@
 
 picture-eco: doc/images/$(ECO_LEVEL).png
+
+# the ECO revision's layout with its spares marked and the used ones picked out
+doc/images/$(ECO_LEVEL)_spares.png: $(BUILD)/eco/final/imr.def
+	mkdir -p doc/images
+	convert $(BUILD)/eco/final/spares.png -resize 800x -colors 64 -strip $@
+
+picture-spares: doc/images/$(ECO_LEVEL)_spares.png

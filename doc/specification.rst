@@ -139,6 +139,74 @@ decides whether reconstruction adds the residual and whether the levels link
 carries the block, the change is made on the flag in cycle 19 of the loop
 and adds no cycle. Both revisions are delivered.
 
+Physical design
+---------------
+
+Spare cells
+~~~~~~~~~~~
+
+Both base layouts carry a pool of spare cells, so that the functional change
+can be made after the base layers as a metal-only respin. The pool is sized
+from the change itself. Its fan-in cones (the 16 coded-block flags and the
+two new registers) are remapped onto a few spare types by synthesis, with
+one inverter beside each register that the cones read, so that the base's
+net takes a single input, and with the cone given a quarter of the period
+between its registers. The pool holds three times the larger grade's count
+of each type: twice for the change, and once more as a reserve for another
+change of about the same size.
+
+=========  ================  ======  =====  ====================================
+Type       Cell              Needed  Pool   Threshold and reason
+=========  ================  ======  =====  ====================================
+inv        ``INVx1``         123     369    LVT, as every spare gate: the
+                                            cones run up to 20 gates deep with
+                                            wire between spares, and must meet
+                                            the 1 GHz loop
+nand2      ``NAND2x1``       99      297    LVT
+nor2       ``NOR2x1``        76      228    LVT
+aoi21      ``AOI21x1``       8       24     LVT
+oai21      ``OAI21x1``       20      60     LVT
+aoi22      ``AOI22x1``       3       9      LVT
+oai22      ``OAI22x1``       6       18     LVT
+xor2       ``XOR2x1``        0       8      LVT, reserve for an arithmetic
+                                            change
+xnor2      ``XNOR2x1``       0       8      LVT, as xor2
+buf        ``BUFx2``         0       24     LVT, for a register read from
+                                            afar and for setup mends
+hold       ``HB1xp67``       0       48     RVT, the flow's own hold cell,
+                                            the most delay for its size
+flop       ``SDFHx1``        2       6      LVT, as the base's flops, and a
+                                            scan flop in the base's chains
+=========  ================  ======  =====  ====================================
+
+The needed counts are the larger of the two grades' remaps. The 850 MHz
+remap needs 118 inverters (89 of them beside the registers read), 99 NAND2,
+76 NOR2, 8 AOI21, 20 OAI21 and 6 OAI22; the 1 GHz remap needs 123, 98, 76, 6,
+17, 3 AOI22 and 6. The pool is 1,099 cells in 184 groups, each group on one
+``TIELOx1`` cell that ties every input of its members low, with the outputs
+left open.
+
+The spares enter the design as a netlist stage after synthesis
+(``scripts/spares.py``), so the synthesized netlist that the sign-off
+compares with already holds them. They are placed after global placement:
+a quarter of the groups on a grid over the core, three fifths on the
+registers that the change reads and writes (the requantizer's group outputs
+``rq_grp_lvl`` and ``rq_coded``, and the sequencer's ``cbf``, ``blk``,
+``dq_grp``, ``dq_luma`` and ``lw_luma``), and the rest on the levels and
+reconstruction registers. The six spare flops sit beside the coded-block
+flags, clocked by the sequencer's clock gate, so that a new register of the
+change needs no new clock branch. Detailed placement legalizes the spares
+with the rest, and from there on they are fixed and dont_touch: no repair,
+recovery or hold mend touches them. Rows alone are used, so none lands in
+the keep-out or a macro halo.
+
+Every path from the registers that the change reads keeps 105 ps of setup
+slack at SS through the leakage recovery, where other paths keep 25 ps.
+Release 1.2's change took up to 101 ps of slack on such paths, on the global
+routes before its threshold swaps, and the recovery's timing reads up to
+1.4 ps more than the sign-off's. Paths that end the routing with less keep
+their thresholds.
+
 Release targets
 ---------------
 

@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = imr
 export PLATFORM = asap7
 
 # synthesis, run by the project's own step ahead of this flow
-export SYNTH_NETLIST_FILES = $(BUILD)/synth/imr.v
+export SYNTH_NETLIST_FILES = $(BUILD)/spares/imr.v
 export SDC_FILE = $(PROJECT)/constraints/func.sdc
 export SCAN_ENABLE_FREE = 1
 

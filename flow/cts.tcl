@@ -230,6 +230,12 @@ if {[file exists $scan_reorder]} {
   source $scan_reorder
 }
 
+foreach inst [$block getInsts] {
+  if {[string match spare_dff_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # setup with the tree, port budgets now counted from the mean register arrival
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)

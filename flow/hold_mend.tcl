@@ -5,10 +5,6 @@ set block [ord::get_db_block]
 set report_dir $::env(MEND_REPORT_DIR)
 file mkdir $report_dir
 
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_TREE_SDC)
-set_propagated_clock [all_clocks]
-
 # extracted wires, read again by each corner
 remove_fillers
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -16,6 +12,14 @@ write_spef $report_dir/routed.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $report_dir/routed.spef
 }
+
+# The port budgets take their reference register from the clock arrivals at
+# the moment the constraints are read, so they are read on the extracted
+# wires. Read earlier, the reference left the source link's hold 11 ps
+# better here than in the final timing.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
 
 proc violations {report} {
   set stream [open $report]

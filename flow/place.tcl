@@ -27,6 +27,8 @@ foreach bterm [$block getBTerms] {
   puts "port buffer [$buffer getName] on [$bterm getName]"
 }
 
+source $::env(PROJECT_FLOW)/spare_place.tcl
+
 set scan_stitch $::env(PROJECT_FLOW)/scan_stitch.tcl
 if {[file exists $scan_stitch]} {
   source $scan_stitch

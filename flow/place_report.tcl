@@ -1,6 +1,16 @@
 # port and repair buffers come after the grid, so they are joined to the supplies here.
 global_connect
 
+# spares stay where they are from here on
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^spare_[a-z0-9]+_[0-9]+$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "$fixed spare cells fixed"
+
 # placed timing, with the SDC's derates and uncertainty
 set report $::env(PLACE_REPORT_DIR)
 file mkdir $report

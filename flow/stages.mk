@@ -52,6 +52,13 @@ mend: $(BUILD)/mend/mend.rpt
 # up to 1.4 ps more than the sign-off's (runs/13-recovery.rst), in ns.
 RECOVER_MIN_SLACK := 0.030
 RECOVER_FLOOR := 0.025
+
+# Paths from the registers that the planned change reads keep 105 ps at SS:
+# release 1.2's change took up to 101 ps on them before its threshold swaps,
+# and the stage reads up to 1.4 ps more than the sign-off.
+RECOVER_TAPS := u_requant.rq_grp_lvl* u_requant.rq_coded* u_mb_ctrl.cbf* u_mb_ctrl.blk* \
+  u_mb_ctrl.dq_grp* u_mb_ctrl.dq_luma* u_mb_ctrl.lw_luma*
+RECOVER_TAP_FLOOR := 0.105
 RECOVER_INPUTS := $(BUILD)/mend/mend.rpt $(ORFS_RESULTS)/5_4_mend.odb flow/vt_recover.tcl $(FUNC_SDC) \
   flow/stages.mk tools/flow.mk
 

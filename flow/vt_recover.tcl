@@ -1,11 +1,12 @@
 # inputs
 foreach name {RECOVER_DB RECOVER_OUT RECOVER_SDC RECOVER_SLOW_LIBS RECOVER_FAST_LIBS
-              RECOVER_RULES RECOVER_REPORT_DIR RECOVER_MIN_SLACK RECOVER_FLOOR} {
+              RECOVER_RULES RECOVER_REPORT_DIR RECOVER_MIN_SLACK RECOVER_FLOOR
+              RECOVER_TAPS RECOVER_TAP_FLOOR} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "vt_recover: $name is not set"
   }
 }
-foreach name {RECOVER_MIN_SLACK RECOVER_FLOOR} {
+foreach name {RECOVER_MIN_SLACK RECOVER_FLOOR RECOVER_TAP_FLOOR} {
   if {![string is double -strict $::env($name)]} {
     error "vt_recover: $name is not a number of ns: '$::env($name)'"
   }
@@ -61,6 +62,26 @@ set_propagated_clock [all_clocks]
 
 set min_slack [sta::time_sta_ui [expr {$::env(RECOVER_MIN_SLACK) * 1e-9}]]
 set floor [sta::time_sta_ui [expr {$::env(RECOVER_FLOOR) * 1e-9}]]
+
+# The registers that the planned change reads keep a higher floor on every
+# path from them, for the load and wire that the change's spares add.
+set tap_floor [sta::time_sta_ui [expr {$::env(RECOVER_TAP_FLOOR) * 1e-9}]]
+set tap_pins {}
+foreach pattern $::env(RECOVER_TAPS) {
+  set registers [get_cells -quiet $pattern]
+  if {![llength $registers]} {
+    error "vt_recover: RECOVER_TAPS pattern $pattern matches no register"
+  }
+  foreach register $registers {
+    lappend tap_pins {*}[get_pins -of_objects $register -filter "direction == output"]
+  }
+}
+set tapped [dict create]
+foreach inst [get_fanout -from $tap_pins -flat -only_cells] {
+  dict set tapped [get_full_name $inst] 1
+}
+puts "vt_recover: [llength $tap_pins] register outputs that the change reads, [dict size $tapped] cells behind them\
+  keep [format %.1f [expr {$::env(RECOVER_TAP_FLOOR) * 1e3}]] ps"
 
 proc ps {value} {
   format %.1f [expr {[sta::time_ui_sta $value] * 1e12}]
@@ -337,6 +358,7 @@ while {[llength $clock_nets]} {
 puts "vt_recover: [dict size $clock_cells] cells on the clock network"
 
 # candidates
+set floor_of [dict create]
 set sta_cell {}
 set watch {}
 set candidates {}
@@ -418,6 +440,13 @@ foreach inst [get_cells *] {
   }
   dict set sta_cell $name $inst
   dict set watch $name [dict values $watched]
+  set cell_floor $floor
+  foreach pin [dict values $watched] {
+    if {[dict exists $tapped [get_full_name [get_property $pin instance]]]} {
+      set cell_floor $tap_floor
+    }
+  }
+  dict set floor_of $name $cell_floor
   lappend candidates $name
 }
 puts "vt_recover: [llength $candidates] candidates; left out: $skipped"
@@ -460,7 +489,7 @@ foreach step {16 8 4 2 1.5 1} {
     foreach to_name $order {
       replace_cell $inst $to_name
       set slack [pins_slack [dict get $watch $name]]
-      if {$slack ne "" && $slack >= $floor} {
+      if {$slack ne "" && $slack >= [dict get $floor_of $name]} {
         dict set original $name $from_name
         incr kept
         set done 1

@@ -21,7 +21,7 @@ model = ["sim/fakeregfile_128x64.v"]
 build = "build"
 
 [files]
-synth = "$build/synth/imr.v"
+synth = "$build/spares/imr.v"
 def = "$build/final/imr.def"
 gds = "$build/final/imr.gds"
 
