@@ -32,14 +32,26 @@ Target                       Revision  Builds
 ``make views``               base      the views, in ``build/views/base/``
 ``make eco-final``           ECO       the patched copy of the RTL, its
                                        synthesis, the comparison of the two
-                                       netlists and the change to the routed
-                                       base, in ``build/eco/final/``
+                                       netlists, the remap onto the spares
+                                       and the metal-only change to the
+                                       routed base, in ``build/eco/final/``
 ``make eco-signoff``         ECO       the layout check and the sign-off, in
                                        ``build/signoff/imr_eco/``
 ``make views REVISION=eco``  ECO       the views, in ``build/views/eco/``
 ``make signoff``             both      both sign-offs, and the project's own
                                        checks on the base
 ===========================  ========  ========================================
+
+From release 1.3 the two revisions of a grade share their base layers. The
+base layout holds a pool of spare cells, and the ECO revision is made only
+by rewiring some of them: every cell, fill included, keeps its master and
+its place, and only the wires and vias of M1 to M7 differ. The grid's straps
+on M8 and M9, the pins, the outline and the clock tree are the same in both.
+If picture-quality approval chooses the ECO after the base layers are made,
+a metal-only respin of the M1 to M7 masks and their vias turns a base wafer
+into the ECO revision. The abstract, the pins and the grid that the chip
+sees do not change with the revision, while the timing views and the netlist
+do.
 
 These build the 850 MHz grade. With ``GRADE=1ghz`` each target builds the
 1 GHz grade instead, into ``build/1ghz/`` and against the levels

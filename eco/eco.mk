@@ -29,7 +29,7 @@ FORCE:
 ECO_SYNTH := $(BUILD)/eco/synth
 ECO_RTL_FILES = $(patsubst build/%,$(BUILD)/%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/imr_eco.json'))['files']))"))
 
-.PHONY: eco-synth eco-patch eco-netlist eco-final eco-signoff
+.PHONY: eco-synth eco-patch eco-remap eco-netlist eco-final eco-signoff
 
 $(ECO_SYNTH)/inputs.sha256: $(ECO_RTL)/applied.sha256 FORCE
 	$(call inputs_changed,$@,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(call synth_command,$(ECO_RTL_FILES),$(FUNC_SDC),$(ECO_SYNTH)))
@@ -49,37 +49,54 @@ $(ECO_PATCH_FILE): $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v scripts/eco_patch.py
 
 eco-patch: $(ECO_PATCH_FILE)
 
-# the ECO revision's synthesized netlist: the base's, with the patch's cones in
-# place, then proved equal to the full synthesis of the patched RTL at every
-# register, clock-gate, macro and output pin (an AIGER miter that ABC decides)
+# the cones remapped onto the spare types
+ECO_REMAP := $(BUILD)/eco/remap
+
+$(ECO_REMAP)/remap.tsv: $(ECO_PATCH_FILE) scripts/spare_remap.py scripts/spares.py tools/flow.mk
+	rm -rf $(ECO_REMAP)
+	mkdir -p $(ECO_REMAP)
+	$(PYTHON) scripts/spare_remap.py cone $(ECO_PATCH_FILE) --liberty $(CHECK_LIBS) --period $(IMR_CLK_PERIOD) --work $(ECO_REMAP)
+	$(call remap_command,$(ECO_REMAP))
+	$(PYTHON) scripts/spare_remap.py read $(ECO_PATCH_FILE) --work $(ECO_REMAP) --mapped $(ECO_REMAP)/mapped.v -o $@.new
+	mv $@.new $@
+
+eco-remap: $(ECO_REMAP)/remap.tsv
+
+# the ECO revision's synthesized netlist: the base's with its spares, the
+# remapped cones on the nearest free spares of the routed base, then proved
+# equal to the full synthesis of the patched RTL at every register,
+# clock-gate, macro and output pin (an AIGER miter that ABC decides)
 ECO_NETLIST := $(BUILD)/eco/netlist/imr.v
+ECO_SPARE_PATCH := $(BUILD)/eco/netlist/spare_patch.tsv
 ECO_NETLIST_ABC ?= yosys-abc
 
-$(ECO_NETLIST): $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v $(ECO_PATCH_FILE) scripts/eco_netlist.py scripts/eco_patch.py \
-  scripts/netlist_equiv.py
+$(ECO_NETLIST): $(SPARE_NETLIST) $(ECO_SYNTH)/imr.v $(ECO_REMAP)/remap.tsv $(BUILD)/final/imr.def \
+  scripts/eco_spares.py scripts/netlist_equiv.py
 	mkdir -p $(dir $@)
-	$(PYTHON) scripts/eco_netlist.py $(BUILD)/synth/imr.v $(ECO_SYNTH)/imr.v $(ECO_PATCH_FILE) --liberty $(CHECK_LIBS) -o $@.new > $(dir $@)netlist.log
+	$(PYTHON) scripts/eco_spares.py $(SPARE_NETLIST) $(ECO_REMAP)/remap.tsv $(BUILD)/final/imr.def -o $@.new \
+	  --spare-patch $(ECO_SPARE_PATCH) --register-map $(dir $@)registers.tsv > $(dir $@)netlist.log
 	cat $(dir $@)netlist.log
 	rm -rf $(dir $@)equiv
 	$(PYTHON) scripts/netlist_equiv.py $(ECO_SYNTH)/imr.v $@.new --liberty $(CHECK_LIBS) --abc $(ECO_NETLIST_ABC) \
-	  --timeout 1800 --work $(dir $@)equiv -o $(dir $@)equiv.tsv > $(dir $@)equiv.log 2>&1 || { tail -20 $(dir $@)equiv.log; exit 1; }
+	  --map-file $(dir $@)registers.tsv --timeout 1800 --work $(dir $@)equiv -o $(dir $@)equiv.tsv \
+	  > $(dir $@)equiv.log 2>&1 || { tail -20 $(dir $@)equiv.log; exit 1; }
 	grep '^netlist_equiv:' $(dir $@)equiv.log
 	mv $@.new $@
 
 eco-netlist: $(ECO_NETLIST)
 
-# the layout ECO on a copy of the routed base database, then the base's final stage
+# the metal-only ECO on a copy of the routed base database, then the base's final stage
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/imr/eco
 ECO_FINAL := $(BUILD)/eco/final
 eco_orfs = $(call orfs,FLOW_VARIANT=eco FINAL_REPORT_DIR=$(abspath $(ECO_FINAL)) $(1))
 
-$(ECO_FINAL)/imr.def: $(BUILD)/final/imr.def $(ECO_PATCH_FILE) flow/eco.tcl tools/flow.mk
+$(ECO_FINAL)/imr.def: $(BUILD)/final/imr.def $(ECO_NETLIST) flow/eco.tcl tools/flow.mk
 	rm -rf $(ECO_RESULTS) $(ECO_FINAL)
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
 	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/base.odb
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/base.sdc
 	$(call eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_PATCH=$(abspath $(ECO_PATCH_FILE)) ECO_REPORT_DIR=$(abspath $(ECO_FINAL)))
+	  ECO_SPARES=$(abspath $(ECO_SPARE_PATCH)) ECO_REPORT_DIR=$(abspath $(ECO_FINAL)))
 	cat $(ECO_FINAL)/eco.rpt
 	$(call eco_orfs,do-6_report do-gds)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/imr.gds
@@ -87,16 +104,14 @@ $(ECO_FINAL)/imr.def: $(BUILD)/final/imr.def $(ECO_PATCH_FILE) flow/eco.tcl tool
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/imr.spef
 	cp $(ECO_RESULTS)/6_final.def $@
 	$(call picture,$@,$(ECO_FINAL)/imr.png)
+	cut -f1 $(ECO_FINAL)/spares_used.tsv | tail -n +2 > $(ECO_FINAL)/spares_used.txt
+	$(call spare_picture,$@,$(ECO_FINAL)/spares.png,$(ECO_FINAL)/spares_used.txt)
 
 eco-final: $(ECO_FINAL)/imr.def
 
-# the sign-off's frozen table, with the stage's added registers and removed cells as exceptions
-signoff/$(ECO_LEVEL).frozen.toml: $(ECO_FINAL)/imr.def scripts/eco_frozen.py
-	$(PYTHON) scripts/eco_frozen.py $(ECO_FINAL)/cells.tsv $@
-
 # sign-off of the ECO layout, after the floorplan and scan checks on it
-eco-signoff: $(ECO_FINAL)/imr.def $(ECO_NETLIST) signoff/imr.power.toml signoff/$(ECO_LEVEL).frozen.toml
-	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(ECO_FINAL)/scan_chains.tsv
+eco-signoff: $(ECO_FINAL)/imr.def $(ECO_NETLIST) signoff/imr.power.toml
+	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(CHAIN_REPORT)
 	mkdir -p $(BUILD)/signoff
 	$(call kept,$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(ECO_LEVEL),$(BUILD)/signoff/$(ECO_LEVEL).txt)
 	mkdir -p $(BUILD)/checks

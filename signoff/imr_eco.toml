@@ -109,13 +109,23 @@ reason = "tool: as for mode_mapper, the writes to luma_row_next, luma_col_next a
 module = "mb_ctrl"
 reason = "tool: as for mode_mapper, the write modes[4*blk +: 4] comes back as a read of a 4-bit value at a negative base, which the bench's simulator evaluates as if the base were 0. The modes of blocks 1 to 15 are stored as zero, so the copy without a mutant fails the workload run (runs/08-mutant-flow.rst). The planted faults of signoff/imr.faults.toml and the index checks of make units stand in"
 
+# a metal-only change: no cell is added, removed, resized or moved
 [[goal]]
-figure = "eco_cells_changed"
-value = "cells_added + cells_resized"
-max = 300
+figure = "eco_cells_added"
+value = "cells_added"
+max = 0
 
-# the base's cells, fill, decap and taps aside, recounted from the ECO layout
 [[goal]]
-figure = "eco_moved_pct"
-value = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"
-max = 2
+figure = "eco_cells_removed"
+value = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "eco_cells_moved"
+value = "cells_moved"
+max = 0
