@@ -141,9 +141,10 @@ checks: $(BUILD)/final/imr.def
 # the build's and the checkout's paths made relative
 REPORT_SOURCES := signoff/$(LEVEL).txt:$(LEVEL)-signoff signoff/$(ECO_LEVEL).txt:$(ECO_LEVEL)-signoff \
   checks/checks.txt:$(LEVEL)-checks checks/eco_memory_hold.txt:$(ECO_LEVEL)-memory-hold \
-  final/clocks.rpt:$(LEVEL)-clocks
+  final/clocks.rpt:$(LEVEL)-clocks eco/final/spares.txt:$(ECO_LEVEL)-spares \
+  eco/final/patch_paths.rpt:$(ECO_LEVEL)-patch-paths
 
-reports:
+reports: $(BUILD)/eco/final/spares.txt
 	for pair in $(REPORT_SOURCES); do \
 	  sed -e 's|$(realpath $(BUILD))|$(BUILD)|g' -e 's|$(abspath $(BUILD))|$(BUILD)|g' -e 's|$(CURDIR)|.|g' \
 	    $(BUILD)/$${pair%%:*} > runs/reports/$${pair#*:}.txt || exit 1; \

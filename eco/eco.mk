@@ -109,6 +109,11 @@ $(ECO_FINAL)/imr.def: $(BUILD)/final/imr.def $(ECO_NETLIST) flow/eco.tcl tools/f
 
 eco-final: $(ECO_FINAL)/imr.def
 
+# each spare used and those left, with the sign-off's figures of the change
+$(ECO_FINAL)/spares.txt: $(ECO_FINAL)/imr.def $(BUILD)/signoff/$(ECO_LEVEL)/report.json scripts/spare_report.py
+	$(PYTHON) scripts/spare_report.py $(ECO_FINAL)/spares_used.tsv $(ECO_FINAL)/spares_left.tsv \
+	  $(BUILD)/signoff/$(ECO_LEVEL)/report.json -o $@
+
 # sign-off of the ECO layout, after the floorplan and scan checks on it
 eco-signoff: $(ECO_FINAL)/imr.def $(ECO_NETLIST) signoff/imr.power.toml
 	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(CHAIN_REPORT)
