@@ -90,9 +90,13 @@ it against the ECO expectations.
 Layout
 ------
 
-The ECO is made on a copy of the routed base database, so that the base's
-RTL, scripts and database stay as they are. ``make eco-final`` runs these
-steps, each redone only when its inputs' content changes:
+From release 1.3 the change is a metal-only respin of its base. Both base
+layouts carry a pool of spare cells (specification, section Spare cells),
+and the ECO revision keeps every cell of its base in its place, fill
+included. It moves wires and vias on M1 to M7 and nothing else, so a grade's
+two revisions share their base layers and differ only in the metal masks.
+``make eco-final`` runs these steps, each redone only when its inputs'
+content changes:
 
 ==================  ===========================================================
 Target              Does
@@ -102,105 +106,84 @@ Target              Does
                     the registers whose next state differs (the 16 flags) and
                     the new registers, with the ECO netlist's fan-in cones of
                     them, their leaves named by register or port
-``eco-netlist``     writes the ECO revision's synthesized netlist: the base's,
-                    with the cones in place at the flags' D pins, the two new
-                    registers added and the gates left without loads removed,
-                    and proves it equal to the full synthesis of the patched
-                    RTL
-``eco-final``       on a copy of the routed base: removes the fill, creates the
-                    cones' cells, adds the two flops as scan flops, each on the
-                    nearest clock leaf of the sequencer's clock gate, splices
-                    each into a chain ahead of the nearest flop on that leaf,
-                    rewires the flags' D pins, deletes the gates left without
-                    loads, places only the new cells, reroutes the touched
-                    nets, fills, and writes the DEF, netlist, SPEF and GDS
-                    under ``build/eco/final/``
-``eco-signoff``     the layout check with the updated chain report, then the
+``eco-remap``       remaps the cones onto the spare types by synthesis, with
+                    one spare inverter beside each register that they read,
+                    so that the base's net takes a single input
+``eco-netlist``     maps each remapped cell onto a free spare of its type in
+                    the routed base (nearest first, then moved or swapped
+                    while the cones' wire length falls, with the wires from
+                    the registers read counted ten times), writes the ECO
+                    revision's netlist (the base's with those spares wired
+                    in and the flags' D pins moved onto them) and proves it
+                    equal to the full synthesis of the patched RTL
+``eco-final``       on a copy of the routed base: moves the used spares'
+                    inputs off their tie cells onto the cones' nets, moves
+                    the flags' D pins, reroutes the touched nets, mends hold
+                    at the changed ends with spare hold buffers where needed,
+                    and writes the DEF, netlist, SPEF, GDS and pictures under
+                    ``build/eco/final/``
+``eco-signoff``     the layout check with the base's chain report, then the
                     sign-off of the ECO revision
 ==================  ===========================================================
 
-The sign-off's ``equiv`` check compares the routed netlist, register by
-register, with the revision's synthesized netlist. That netlist is the one
-that ``eco-netlist`` writes (``build/eco/netlist/imr.v``), not the full
-synthesis of the patched RTL. The routed ECO keeps the base's cones of every
-unchanged register, and the full synthesis maps some of them differently.
-On the 1 GHz grade the check left three to 35 registers undecided against
-it (the squarer sums of ``u_requant.s4_skip_cost`` and
-``u_intra_pred.pred_out``, runs 19 and 20), and against the patched netlist
-it proves every register in under a minute (run 22). The script checks by
-simulation that the netlist it writes computes what the full synthesis
-computes at every register, macro and output pin. ``scripts/netlist_equiv.py``
-then proves it: the two netlists' logic between their shared registers,
-clock gates, macros and ports goes into one AIGER miter, which structural
-hashing, random simulation and ABC's ``iprove`` decide point by point. A
-point left undecided, a register or port that only one netlist has, or a net
-read without a driver fails the stage. In run 23 it proved all 10,961 points
-in 77 s at 850 MHz and in 110 s at 1 GHz; on the base netlist against the
-ECO synthesis it found the 16 flags and the two new registers, 15 of the
-flags by ABC after random simulation had missed them. Its tests fail on a
-difference at one input pattern in 2^24, a missing register, an unreadable
-netlist and a missing ABC. The sign-off's ``rtl`` check holds the routed
-netlist to the patched RTL.
+The two new registers are spare flops. They sit beside the coded-block flags
+on the sequencer's clock gate and are already scan flops in the base's
+chains, so the change touches neither the clock tree nor the chains. The
+base gates that fed only the old logic of the flags stay where they are, on
+their inputs' nets, and their outputs are left without loads.
 
-The base's cells are locked while the new cells are placed. The stage sizes
-or buffers cells only where the timing on the global routes misses, so that
-a met design is not disturbed.
+The stage adds, removes, resizes and moves no instance and swaps no
+threshold, and it stops if its own count of any of these is not zero. Its
+reports are ``spares_used.tsv`` (each spare used, its type and place, the net
+it now drives and the cone cell it stands for), ``spares_left.tsv`` (the
+spares left by type), ``eco.rpt`` and ``cells.tsv``. The sign-off's
+``frozen`` check holds the base layers, the clock tree, the pins, their order
+and the outline, and the grid's V7 to M9 shapes, with no exception, and its
+goals hold cells added, removed, resized and moved at 0. It also gives
+``nets_rerouted``.
 
-The ECO revision's sign-off configuration (``signoff/imr_eco.toml``) takes the
-same limits as the base, freezes the pins, their order, the outline, the
-clock tree, the placement of every base cell, and the grid's V7 to M9 shapes,
-and holds the specification's targets as goals: at most 300 cells added or
-resized, and at most 2% of the base's cells moved. The two new flops and the
-22 gates that the change leaves without loads are listed as its exceptions.
+The sign-off's ``equiv`` check compares the routed netlist with the
+revision's synthesized netlist, the one that ``eco-netlist`` writes
+(``build/eco/netlist/imr.v``), and its ``rtl`` check holds the routed netlist
+to the patched RTL. ``scripts/netlist_equiv.py`` proves the ECO netlist
+equal to the full synthesis of the patched RTL: the two netlists' logic
+between their shared registers, macros and ports goes into one AIGER miter,
+which structural hashing, random simulation and ABC's ``iprove`` decide point
+by point. The spare flops that stand for the new registers are matched to
+them by name through ``registers.tsv``, and cells whose outputs reach no
+compared point (the unused spares and the base gates that the change no
+longer reads) are left out and listed. A point left undecided, a register
+or port that only one netlist has, or a net read without a driver fails the
+stage.
 
 Result
 ------
 
-Release 1.1 makes the change on the routed base of run 14, whose leakage
-recovery left the base's cells slower wherever a path had slack. The
-change's new loads then took the global-route setup slack to -82 ps, so the
-stage now mends setup after detailed routing, on its own extraction: the
-cell of most delay on the worst path goes one flavour faster (RVT to LVT, or
-LVT to SLVT), which keeps its footprint and its wires, until every path has
-5 ps in the flow's timing. The release run (run 15) made the change from a
-fresh clone and got the layout of run 14.
+Release 1.3 makes the change on the routed bases of run 24, each with its
+pool of 1,099 spares. Synthesis remaps the cones into 327 cells at 850 MHz
+(89 of them the inverters beside the registers read) and 329 at 1 GHz, and
+with the two spare flops the change uses 329 and 331 spares.
 
-=========  =====  ============================================================
-Change     Cells  Which
-=========  =====  ============================================================
-Added      2      ``u_mb_ctrl.scan_empty`` and ``u_mb_ctrl.scan_single``, scan
-                  flops (``SDFHx1_ASAP7_75t_R``)
-Added      171    the cones: 74 inverters, 2 buffers and 95 other gates
-Added      64     hold buffers of the repair on the global routes
-Removed    24     15 ``AO332x1``, 7 ``INVx1``, one ``AO32x1`` and one ``OR2x2``
-                  that fed only the old logic of the flags
-Swapped    32     31 RVT cells to LVT and one LVT cell to SLVT, on the paths
-                  that the change slowed
-Moved      0
-Rewired    16     ``u_mb_ctrl.cbf[0]`` to ``u_mb_ctrl.cbf[15]`` at their D
-                  pins, with their cells and places kept
-=========  =====  ============================================================
+=======================  ===============  ===============
+Figure                   850 MHz          1 GHz
+=======================  ===============  ===============
+Spares used              329              331
+Inverters                118              123
+NAND2 / NOR2             99 / 76          98 / 76
+AOI21 / OAI21            8 / 20           6 / 17
+AOI22 / OAI22            0 / 6            3 / 6
+Flops                    2                2
+Spare hold buffers       0                0
+Cells added, removed,    0                0
+resized or moved
+Nets rerouted (stage)    544              542
+Wire of the cones' nets  2,641 um         2,560 um
+Setup, flow's            +21.6 ps         +20.5 ps
+extraction
+Hold, flow's extraction  +8.1 ps          +9.3 ps
+=======================  ===============  ===============
 
-The stage rerouted the 437 nets that the change touched. The two new flops
-joined chain 7, which grows from 469 to 471 flops.
-
-=============================  ==========  ================================
-Goal                           Run 14      Specification
-=============================  ==========  ================================
-Cells added or resized         269         at most 300
-Base cells moved               0 (0%)      at most 2%
-=============================  ==========  ================================
-
-The share moved is counted over the base's 60,643 placed cells. The frozen
-check held every item, with the two new flops and the 24 removed gates as
-its exceptions, which ``scripts/eco_frozen.py`` writes from the stage's list
-of changes into ``signoff/imr_eco.frozen.toml``. The worst setup slack of the
-revision is +19.5 ps at SS and its worst hold slack +6.4 ps at FF, against
-+28.7 ps and +5.9 ps for the base. Equivalence proved the ECO layout's
-netlist equal to the ECO synthesis, the sign-off's RTL check held it to the
-patched RTL, and the bench ran every run against the model with the ECO
-option.
-
-In release 1.0 (run 6, made again in run 11) the timing on the global routes
-met, so nothing was sized, buffered or swapped: 173 cells were added, 22
-removed and none moved.
+Every changed end met the hold margin on the extracted wires, so no spare
+hold buffer was needed, and the change's own paths have 460 ps (850 MHz)
+and 314 ps (1 GHz) of setup to spare. The worst paths of both revisions
+are base paths. The sign-off figures of both ECO levels are in run 25.
