@@ -224,6 +224,85 @@ foreach entry $macro_feeds {
   puts "macro $inst_name: clock [format %.1f $first] ps after the [llength $arrivals] registers that feed it, [format %.1f $late] ps $climbed levels up"
 }
 
+# The registers at the ports must see the clock within 5% of the period of the
+# mean register arrival (the sign-off's port skew). A leaf whose port
+# registers arrive over 4% of the period after the mean takes its buffer's
+# input one level up the tree, while that brings them nearer the mean.
+set data_inputs {}
+set data_outputs {}
+set test_ports {^(clk|hclk|rst_n|hresetn|scan_en|test_mode|scan_in.*|scan_out.*)$}
+foreach port [all_inputs] {
+  if {![regexp $test_ports [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+foreach port [all_outputs] {
+  if {![regexp $test_ports [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $data_inputs -flat -endpoints_only] \
+               [get_fanin -to $data_outputs -flat -startpoints_only]] {
+  if {![catch {get_property $pin instance} cell] && $cell ne ""} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+estimate_parasitics -placement
+foreach clock_name {clk hclk} {
+  set clock [get_clocks $clock_name]
+  set limit [expr {0.04 * [get_property $clock period]}]
+  set arrivals {}
+  foreach pin [get_pins -quiet */CLK] {
+    if {[get_property $pin is_register_clock] && $clock_name in [lmap c [get_property $pin clocks] {get_property $c name}]} {
+      lappend arrivals [clock_arrival $pin]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set leaves [dict create]
+  dict for {name _} $port_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [get_full_name [get_cells $name]]/CLK]
+    if {![llength $pin] || $clock_name ni [lmap c [get_property $pin clocks] {get_property $c name}]} {
+      continue
+    }
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $pin
+  }
+  dict for {leaf pins} $leaves {
+    set late [expr {[tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin}]] - $mean}]
+    if {$late <= $limit} {
+      continue
+    }
+    set buffer [driver [$block findNet $leaf]]
+    set climbed 0
+    while {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]] && $climbed < 2} {
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      set above [driver $feed]
+      if {$above eq "NULL" || ![string match BUF* [[$above getMaster] getName]]} {
+        break
+      }
+      $input disconnect
+      $input connect [[$above findITerm A] getNet]
+      estimate_parasitics -placement
+      set later [expr {[tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin}]] - $mean}]
+      set early [expr {[tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival $pin}]] - $mean}]
+      if {$later >= $late || $early < -$limit} {
+        $input disconnect
+        $input connect $feed
+        estimate_parasitics -placement
+        break
+      }
+      set late $later
+      incr climbed
+    }
+    puts "port registers on $leaf: [llength $pins], [format %.1f $late] ps after the mean of $clock_name, $climbed levels up"
+  }
+}
+
 # scan chains stitched again along the tree's leaves
 set scan_reorder $::env(PROJECT_FLOW)/scan_reorder.tcl
 if {[file exists $scan_reorder]} {
