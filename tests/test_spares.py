@@ -399,8 +399,19 @@ def read_ends(work):
     outputs = {}
     for line in (work / "ends.tsv").read_text().splitlines():
         kind, port, key = line.split("\t")
-        (leaves if kind == "leaf" else outputs)[key] = port
+        (leaves if kind in ("leaf", "tap") else outputs)[key] = port
     return leaves, outputs
+
+
+def tap_ports(work):
+    """Ports that stand for a spare inverter beside a register: they carry the register's output inverted."""
+    return {line.split("\t")[1] for line in (work / "ends.tsv").read_text().splitlines() if line.startswith("tap\t")}
+
+
+def leaf_value(work, leaves):
+    """The mapped module's name for each leaf's own value: a tap port is inverted back first."""
+    taps = tap_ports(work)
+    return {key: f"{port}_v" if port in taps else port for key, port in leaves.items()}
 
 
 def write_cone(tmp_path, liberty, patch=PATCH):
@@ -427,7 +438,10 @@ def test_cone_computes_the_patch(tmp_path, liberty, library):
 
     # every pattern of the leaves
     leaf_values, mask, expected = patch_values(library)
-    inputs = {port: leaf_values[REFERENCES[key]] for key, port in leaves.items()}
+    taps = tap_ports(work)
+    assert taps == {leaves[key] for key in LEAVES[:3]}
+    inputs = {port: (~leaf_values[REFERENCES[key]] & mask) if port in taps else leaf_values[REFERENCES[key]]
+              for key, port in leaves.items()}
     values = evaluate_assignments(text, inputs, mask)
     for key, port in outputs.items():
         assert values[port] == expected[key], f"{port} ({key}) differs from the patch"
@@ -451,11 +465,14 @@ def test_cone_refuses(tmp_path, liberty, master, message):
 
 def mapped_text(work, replace=()):
     leaves, outputs = read_ends(work)
+    value = leaf_value(work, leaves)
     ports = sorted(leaves.values()) + [outputs[key] for key in ENDS]
     declarations = [f"  input {port};" for port in sorted(leaves.values())]
     declarations += [f"  output {outputs[key]};" for key in ENDS]
+    for index, port in enumerate(sorted(tap_ports(work))):
+        declarations += [f"  wire {port}_v;", f"  INVx1_ASAP7_75t_L _09{index}_ (\n    .Y({port}_v),\n    .A({port})\n  );"]
     text = MAPPED.format(ports=", ".join(ports), declarations="\n".join(declarations),
-                         a=leaves[LEAVES[0]], b=leaves[LEAVES[1]], c=leaves[LEAVES[2]], q=leaves[LEAVES[3]],
+                         a=value[LEAVES[0]], b=value[LEAVES[1]], c=value[LEAVES[2]], q=value[LEAVES[3]],
                          new=outputs[ENDS[0]], c0=outputs[ENDS[1]], c1=outputs[ENDS[2]])
     for old, new in replace:
         assert old in text
@@ -479,17 +496,22 @@ def test_read_writes_the_remap(tmp_path, liberty, library):
 
     # counts and the patch's own header
     counts = dict(re.findall(r"^# count\t(\w+)\t(\d+)$", text, flags=re.M))
-    assert counts == {**{kind: "0" for kind in SPARE_LOGIC}, "inv": "2", "nand2": "4", "xor2": "1", "flop": "1"}
+    # two inverters of the cones, three that invert the taps back, and the three taps
+    assert counts == {**{kind: "0" for kind in SPARE_LOGIC}, "inv": "8", "nand2": "4", "xor2": "1", "flop": "1"}
     assert f"# changed\t{REG_C0}\tD" in text and f"# changed\t{REG_C1}\tD" in text
 
     # cells, ends and leaves
     cells, pins, flops, rewires = read_patch(text)
-    assert Counter(cells.values()) == Counter({NAND2: 4, INV: 2, XOR2: 1})
+    assert Counter(cells.values()) == Counter({NAND2: 4, INV: 8, XOR2: 1})
+    taps = {name for name in cells if name.startswith("tap_")}
+    assert len(taps) == 3 and all(pins[name]["A"].startswith("register:") for name in taps)
     assert flops == {REG_NEW: ("SDFHx1_ASAP7_75t_R", f"gate:{GATE}:GCLK")}
     assert pins[REG_NEW]["QN"] == "net:eco_net_1"
-    assert dict((register, reference) for register, _, reference in rewires)[REG_C1] == f"register:{REG_B}:QN"
+    rewired = dict((register, reference) for register, _, reference in rewires)[REG_C1]
+    assert rewired.startswith("net:remap_")
     references = {reference for name in cells for reference in pins[name].values()}
-    assert {reference for reference in references if not reference.startswith("net:remap_")} == set(REFERENCES.values())
+    assert {reference for reference in references
+            if not reference.startswith(("net:remap_", "net:tap_"))} == set(REFERENCES.values())
 
     # the remapped cones compute the patch
     leaf_values, mask, expected = patch_values(library)
@@ -508,7 +530,7 @@ def test_read_refuses(tmp_path, liberty, old, new, message):
     result, patch, work = write_cone(tmp_path, liberty)
     assert result.returncode == 0, result.stderr
     leaves, outputs = read_ends(work)
-    names = {"c1": outputs[ENDS[2]], "b": leaves[LEAVES[1]]}
+    names = {"c1": outputs[ENDS[2]], "b": leaf_value(work, leaves)[LEAVES[1]]}
     mapped = work / "mapped.v"
     mapped.write_text(mapped_text(work, [(old.format(**names), new.format(**names))]))
     output = tmp_path / "remap.tsv"
@@ -519,14 +541,15 @@ def test_read_refuses(tmp_path, liberty, old, new, message):
 
 # eco_spares.py
 
-ECO_POOL = [("inv", INV, 0, 4), ("nand2", NAND2, 0, 6), ("nor2", NOR2, 0, 2), ("xor2", XOR2, 0, 2),
+ECO_POOL = [("inv", INV, 0, 8), ("nand2", NAND2, 0, 6), ("nor2", NOR2, 0, 2), ("xor2", XOR2, 0, 2),
             ("flop", FLOP, 0, 2)]
 
 # registers near (10000, 10000), and spares of each type near them and far off
 PLACES = {
     REG_A: (9000, 9000), REG_B: (11000, 9000), REG_C0: (9000, 11000), REG_C1: (11000, 11000),
     "spare_inv_0": (60000, 60000), "spare_inv_1": (14000, 10000), "spare_inv_2": (10000, 40000),
-    "spare_inv_3": (10000, 3000),
+    "spare_inv_3": (10000, 3000), "spare_inv_4": (70000, 10000), "spare_inv_5": (10000, 80000),
+    "spare_inv_6": (80000, 80000), "spare_inv_7": (90000, 20000),
     "spare_nand2_0": (10000, 15000), "spare_nand2_1": (60000, 10000), "spare_nand2_2": (4000, 10000),
     "spare_nand2_3": (10000, 4000), "spare_nand2_4": (16000, 10000), "spare_nand2_5": (10000, 70000),
     "spare_nor2_0": (10500, 10500), "spare_nor2_1": (9500, 9500),
@@ -590,13 +613,13 @@ def write_def(path, instances, places, dropped=()):
     path.write_text("\n".join(lines))
 
 
-def eco(tmp_path, liberty, remap_text=REMAP, dropped=()):
-    result, _, netlist = add_spares(tmp_path, liberty, ECO_POOL)
+def eco(tmp_path, liberty, remap_text=REMAP, dropped=(), pool=ECO_POOL, places=PLACES):
+    result, _, netlist = add_spares(tmp_path, liberty, pool)
     assert result.returncode == 0, result.stderr
     remap_path = tmp_path / "remap.tsv"
     remap_path.write_text(remap_text)
     layout = tmp_path / "imr.def"
-    write_def(layout, Netlist(str(netlist)).instances, PLACES, dropped)
+    write_def(layout, Netlist(str(netlist)).instances, places, dropped)
     outputs = {name: tmp_path / name for name in ("eco.v", "spare_patch.tsv", "registers.tsv")}
     result = run("eco_spares.py", netlist, remap_path, layout, "-o", outputs["eco.v"],
                  "--spare-patch", outputs["spare_patch.tsv"], "--register-map", outputs["registers.tsv"])
@@ -686,7 +709,14 @@ def test_eco_spares_whole_chain(tmp_path, liberty, library):
     result, remap_path = remap(tmp_path, liberty)
     assert result.returncode == 0, result.stderr
     remap_text = remap_path.read_text()
-    result, netlist, outputs = eco(tmp_path, liberty, remap_text)
+
+    # the taps want inverters beside the registers
+    pool = [(kind, cell, need, count + 8 if kind == "inv" else count) for kind, cell, need, count in ECO_POOL]
+    places = dict(PLACES)
+    for index, (x, y) in enumerate([(9200, 9000), (11200, 9000), (9000, 11200), (11200, 11000),
+                                    (9400, 9200), (11400, 9200), (9200, 11400), (11400, 11200)]):
+        places[f"spare_inv_{8 + index}"] = (x, y)
+    result, netlist, outputs = eco(tmp_path, liberty, remap_text, pool=pool, places=places)
     assert result.returncode == 0, result.stderr
     assigned = read_assignment(outputs["spare_patch.tsv"])
     check_eco_netlist(library, Netlist(str(netlist)), Netlist(str(outputs["eco.v"])), remap_text, assigned)
@@ -721,7 +751,7 @@ def test_read_refuses_other_assignments(tmp_path, liberty, right, message):
     result, patch, work = write_cone(tmp_path, liberty)
     assert result.returncode == 0, result.stderr
     leaves, outputs = read_ends(work)
-    c1, b = outputs[ENDS[2]], leaves[LEAVES[1]]
+    c1, b = outputs[ENDS[2]], leaf_value(work, leaves)[LEAVES[1]]
     mapped = work / "mapped.v"
     mapped.write_text(mapped_text(work, [(f"assign {c1} = {b};", f"assign {c1} = {right.format(b=b)};")]))
     output = tmp_path / "remap.tsv"
