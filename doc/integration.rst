@@ -6,11 +6,12 @@ instances. It comes in two speed grades, 850 MHz and 1 GHz, and in each
 grade two revisions are delivered until picture-quality approval chooses
 between them: the base and the ECO revision of the Functional ECO notes. The
 four levels share the outline, pins, macros, keep-out and grid, and the two
-revisions of a grade share the clock tree. This chapter lists what the chip
-receives and what it must provide. Figures are those of release 1.2 and
-come from run 20, the release run, which built all four levels from a fresh
-clone. Run 23, the release run of 1.2 as handed over, read the same
-sign-off figures on all four levels, each signed off.
+revisions of a grade share the clock tree and, from release 1.3, their base
+layers. This chapter lists what the chip receives and what it must provide.
+The view figures are those of release 1.3 (run 25, on the layouts of runs
+24 and 25). The clock, port-hold and drop tables below are still release
+1.2's (run 20); the 1.3 layouts' clock reports are in ``runs/reports/``
+(``*-clocks.txt``), and their sign-off read the drops of the release notes.
 
 Building
 --------
@@ -117,15 +118,17 @@ func:
 =======================  ===============  ===============
 Level                    Setup at SS      Hold at FF
 =======================  ===============  ===============
-850 MHz base             25.1 ps          9.0 ps
-850 MHz ECO              25.1 ps          8.8 ps
-1 GHz base               25.0 ps          8.7 ps
-1 GHz ECO                24.9 ps          7.8 ps
+850 MHz base             25.1 ps          9.1 ps
+850 MHz ECO              22.7 ps          9.1 ps
+1 GHz base               25.0 ps          9.1 ps
+1 GHz ECO                20.3 ps          9.1 ps
 =======================  ===============  ===============
 
-The sign-off of run 20 reads +27.3, +28.7, +28.6 and +28.7 ps of setup on the
-same layouts, so the views are the more pessimistic by 2.2 to 3.8 ps. Release
-1.1's ECO views read 5.9 ps, since its ECO stage mended to 5 ps.
+The sign-off of run 25 reads +28.5, +27.8, +25.4 and +26.3 ps of setup on
+the same layouts, so the views are the more pessimistic by 0.4 to 6.0 ps.
+The ECO views read less than the base's because the metal-only change can
+mend timing only with spare buffers and rerouting; both ECO levels keep the
+20 ps that release 1.3 asks, the 1 GHz one with 0.3 ps to spare.
 
 The layout flow keeps 25 ps of setup in its own extraction on every level
 (the leakage recovery's floor in the base, the ECO stage's aim in the ECO

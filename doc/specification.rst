@@ -232,6 +232,14 @@ Release  Target                          Limit
                                          the flow's own extraction, which the
                                          views carry
 1.2      850 MHz levels                  the release 1.1 targets
+1.3      each ECO revision               a metal-only change of its base:
+                                         no cell added, removed, resized or
+                                         moved, only wires and vias on M1
+                                         to M7
+1.3      spare cells                     twice the change's need of each
+                                         type, and the need again in reserve
+1.3      ECO timing in the views         at least +20 ps of setup
+1.3      all four levels                 the release 1.2 targets
 =======  ==============================  =====================================
 
 Hold at the SRAM pins is held above the others because the memories have

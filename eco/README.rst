@@ -159,10 +159,11 @@ stage.
 Result
 ------
 
-Release 1.3 makes the change on the routed bases of run 24, each with its
-pool of 1,099 spares. Synthesis remaps the cones into 327 cells at 850 MHz
-(89 of them the inverters beside the registers read) and 329 at 1 GHz, and
-with the two spare flops the change uses 329 and 331 spares.
+Release 1.3 makes the change on the routed bases of runs 24 and 25 (the
+1 GHz base was built again in run 25), each with its pool of 1,099 spares.
+Synthesis remaps the cones into 327 cells at 850 MHz (89 of them the
+inverters beside the registers read) and 329 at 1 GHz, and with the two
+spare flops the change uses 329 and 331 spares.
 
 =======================  ===============  ===============
 Figure                   850 MHz          1 GHz
@@ -177,13 +178,17 @@ Spare hold buffers       0                0
 Cells added, removed,    0                0
 resized or moved
 Nets rerouted (stage)    544              542
-Wire of the cones' nets  2,641 um         2,560 um
-Setup, flow's            +21.6 ps         +20.5 ps
+Nets rerouted            557              544
+(sign-off)
+Wire of the cones' nets  2,641 um         2,544 um
+Setup, flow's            +21.6 ps         +19.1 ps
 extraction
-Hold, flow's extraction  +8.1 ps          +9.3 ps
+Setup in the views       22.7 ps          20.3 ps
+Setup at sign-off        +27.8 ps         +26.3 ps
 =======================  ===============  ===============
 
 Every changed end met the hold margin on the extracted wires, so no spare
 hold buffer was needed, and the change's own paths have 460 ps (850 MHz)
-and 314 ps (1 GHz) of setup to spare. The worst paths of both revisions
-are base paths. The sign-off figures of both ECO levels are in run 25.
+and 298 ps (1 GHz) of setup to spare. The worst paths of both revisions
+are base paths that the change does not touch. The sign-off figures of all
+four levels are in run 25.

@@ -55,4 +55,12 @@ Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Re
 23   e1fc390  1 GHz        +28.6   0        +7.9   -         0    18723       ``23``
 23   e1fc390  1 GHz ECO    +28.7   0        +6.7   -         0    18735       ``23``
 23   e1fc390  DRC          -       -        -      -         0    -           ``23``
+24   -        ECO trial 1  -612.7  -        -      -         0    -           ``24``
+24   0f4625d  ECO, 850     +21.6   -        +8.1   -         0    18218       ``24``
+24   0f4625d  1 GHz ECO    +20.5   -        +9.3   -         0    18849       ``24``
+25   0f4625d  record       +28.5   0        +7.6   -         0    18218       ``25``
+25   0f4625d  ECO          +27.8   0        +7.4   -         0    18218       ``25``
+25   a95a46c  1 GHz        +25.4   0        +8.0   -         0    18880       ``25``
+25   a95a46c  1 GHz ECO    +26.3   0        +8.0   -         0    18880       ``25``
+25   a95a46c  DRC          -       -        -      -         0    -           ``25``
 ===  =======  ===========  ======  =======  =====  ========  ===  ==========  ======
