@@ -113,6 +113,19 @@ alone (``DRC_SEEDS=2``), for lack of time: 130 windows of each in all, clean.
 Every marker of these draws fell in the 13 to 16 rules that stock blocks break
 too, which the check does not judge.
 
+Stopped and failed runs
+-----------------------
+
+The first 1 GHz sign-off was stopped by hand once the ``clocks`` failure
+above showed, before its verdict, and its ECO level was not started; no
+figure of either reached ``runs/signoff.csv``. ``.ci/run`` at a95a46c, from
+a fresh clone, failed its first step: nine tests of the remap still
+expected the leaves of the cones as plain inputs, not the inverters beside
+the registers. The tests were brought to the tap inverters at 36dacf5, and
+``.ci/run`` then passed there and at 09c9a30 (11 steps, 0 failed, 1,065 s
+of steps at 09c9a30). ``runs/reports/views-check.txt`` holds the view check
+of the four levels of this run, the 1 GHz ones after the rebuild.
+
 Not checked
 -----------
 
