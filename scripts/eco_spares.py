@@ -150,7 +150,7 @@ def main():
     for register, pin, reference in rewires:
         if register not in places:
             raise SystemExit(f"eco_spares: no register {register} in the layout")
-        for name in members.get(reference, ()):
+        for name in sorted(members.get(reference, ())):
             fixed[name].append(places[register][1:])
     points = [p for name in nodes for p in fixed[name]]
     if not points:
@@ -161,7 +161,7 @@ def main():
         for name in nodes:
             around = list(fixed[name])
             for pin, reference in pins[name].items():
-                around += [position[other] for other in members.get(reference, ()) if other != name]
+                around += [position[other] for other in sorted(members.get(reference, ())) if other != name]
             if around:
                 position[name] = (sum(p[0] for p in around) / len(around), sum(p[1] for p in around) / len(around))
 
@@ -349,8 +349,10 @@ def improve(assigned, free, master_of, pins, members, rewires, places, place_of_
             options = set()
             for x, y in [assigned[name][1:]] + taps[name]:
                 options.update(sorted(free[master], key=lambda s: abs(s[1] - x) + abs(s[2] - y))[:12])
+            # Options are tried in a fixed order, so that equal costs always
+            # resolve alike whatever the interpreter's hash seed.
             best = None
-            for option in options:
+            for option in sorted(options):
                 current = assigned[name]
                 assigned[name] = option
                 after = cost([name])

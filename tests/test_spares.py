@@ -805,3 +805,34 @@ def test_eco_spares_reads_ports_and_escaped_nets(tmp_path, liberty):
                 for line in (tmp_path / "spare_patch.tsv").read_text().splitlines() if line.startswith("use"))
     assert instances[uses["remap_3"]][1]["B"] == ["start"]
     assert instances[uses["remap_0"]][1]["A"] == ["u_mb_ctrl.qa"]
+
+
+def test_eco_spares_repeats_under_any_hash_seed(tmp_path, liberty):
+    # three spares of a type on each point of a coarse grid, so that many
+    # moves cost the same and only their order can decide between them
+    grid = [(1000 + 3000 * i, 1000 + 3000 * j) for i in range(8) for j in range(8)]
+    pool = [("inv", INV, 0, 192), ("nand2", NAND2, 0, 192), ("nor2", NOR2, 0, 2), ("xor2", XOR2, 0, 192),
+            ("flop", FLOP, 0, 2)]
+    places = dict(PLACES)
+    for kind in ("inv", "nand2", "xor2"):
+        for index in range(192):
+            places[f"spare_{kind}_{index}"] = grid[(index * 5) % len(grid)]
+    result, _, netlist = add_spares(tmp_path, liberty, pool)
+    assert result.returncode == 0, result.stderr
+    (tmp_path / "remap.tsv").write_text(REMAP)
+    layout = tmp_path / "imr.def"
+    write_def(layout, Netlist(str(netlist)).instances, places)
+
+    patches = set()
+    for seed in range(8):
+        output = tmp_path / f"seed{seed}"
+        output.mkdir()
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts/eco_spares.py"), str(netlist),
+                                 str(tmp_path / "remap.tsv"), str(layout), "-o", str(output / "eco.v"),
+                                 "--spare-patch", str(output / "spare_patch.tsv"),
+                                 "--register-map", str(output / "registers.tsv")],
+                                capture_output=True, text=True, timeout=60,
+                                env=dict(os.environ, PYTHONHASHSEED=str(seed)))
+        assert result.returncode == 0, result.stderr
+        patches.add((output / "spare_patch.tsv").read_text() + (output / "eco.v").read_text())
+    assert len(patches) == 1, f"{len(patches)} different results from 8 hash seeds"
