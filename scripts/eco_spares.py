@@ -227,17 +227,18 @@ def main():
             best = min(free[master], key=lambda s: abs(s[1] - x) + abs(s[2] - y))
             return best, abs(best[1] - x) + abs(best[2] - y)
 
-        net = f"net:tap_{taps}"
+        # The remap names its own inverters tap_N, so these take another name.
+        net = f"net:relay_{taps}"
         spare, distance = nearest(buffer, rx, ry) if free[buffer] else (None, None)
         if spare and distance <= TAP_BUFFER_REACH * dbu:
-            chain = [(f"tap_{taps}", buffer, spare, reference, net)]
+            chain = [(f"relay_{taps}", buffer, spare, reference, net)]
         else:
             first, _ = nearest(inverter, rx, ry)
             free[inverter].remove(first)
             second, _ = nearest(inverter, fx, fy)
             free[inverter].append(first)
-            chain = [(f"tap_{taps}_a", inverter, first, reference, f"net:tap_{taps}_a"),
-                     (f"tap_{taps}_b", inverter, second, f"net:tap_{taps}_a", net)]
+            chain = [(f"relay_{taps}_a", inverter, first, reference, f"net:relay_{taps}_a"),
+                     (f"relay_{taps}_b", inverter, second, f"net:relay_{taps}_a", net)]
         for node, master, spare, source, output in chain:
             free[master].remove(spare)
             cells[node] = master

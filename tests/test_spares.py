@@ -836,3 +836,28 @@ def test_eco_spares_repeats_under_any_hash_seed(tmp_path, liberty):
         assert result.returncode == 0, result.stderr
         patches.add((output / "spare_patch.tsv").read_text() + (output / "eco.v").read_text())
     assert len(patches) == 1, f"{len(patches)} different results from 8 hash seeds"
+
+
+def test_eco_spares_relays_keep_clear_of_the_remap_taps(tmp_path, liberty):
+    # the remap's own tap inverter, and a register read from across the die
+    remap_text = REMAP.replace("pin\tremap_0\tA\tregister:" + REG_A + ":QN", "pin\tremap_0\tA\tnet:tap_0") + (
+        f"cell\ttap_0\t{INV}\npin\ttap_0\tA\tregister:{REG_A}:QN\npin\ttap_0\tY\tnet:tap_0\n")
+    places = dict(PLACES, **{REG_C1: (90000, 90000)})
+    result, netlist, outputs = eco(tmp_path, liberty, remap_text, places=places)
+    assert result.returncode == 0, result.stderr
+    uses = [line.split("\t") for line in outputs["spare_patch.tsv"].read_text().splitlines()
+            if line.startswith("use")]
+    nodes = [fields[5] for fields in uses]
+    assert len(nodes) == len(set(nodes)), nodes
+    cells, _, flops, _ = read_patch(remap_text)
+    assert set(cells) | set(flops) <= set(nodes)
+    relays = [node for node in nodes if node not in cells and node not in flops]
+    assert len(relays) == 2, nodes
+    spare_of = {fields[5]: fields[1] for fields in uses}
+    instances = Netlist(str(outputs["eco.v"])).instances
+    tap_net = instances[spare_of["tap_0"]][1]["Y"]
+    assert instances[spare_of["tap_0"]][1]["A"] == Netlist(str(netlist)).instances[REG_A][1]["QN"]
+    assert instances[spare_of["remap_0"]][1]["A"] == tap_net
+    relay_net = instances[spare_of["remap_3"]][1]["B"]
+    assert relay_net != tap_net
+    assert relay_net in [instances[spare_of[relay]][1]["Y"] for relay in relays]
