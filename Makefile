@@ -253,6 +253,7 @@ clean:
 FORCE:
 
 include eco/eco.mk
+include eco/reserve.mk
 include equiv.mk
 -include flow/stages.mk
 include flow/classes.mk

@@ -17,6 +17,21 @@ proc find_inst {name} {
   return $inst
 }
 
+# A spare that an earlier change wired in is no longer free, whatever its
+# name, so only spares whose logic inputs are all on tie nets count.
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SI SE}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match spare_tie_*_lo [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # the base as it stands, fill included
 set base_cells [dict create]
 foreach inst [$block getInsts] {
@@ -177,7 +192,7 @@ for {set round 0} {$round < 4} {incr round} {
     set best_distance inf
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {![string match spare_hold_* $name] || [lsearch -exact $hold_used $name] >= 0} {
+      if {![string match spare_hold_* $name] || [lsearch -exact $hold_used $name] >= 0 || ![spare_free $inst]} {
         continue
       }
       lassign [$inst getLocation] x y
@@ -255,7 +270,9 @@ foreach inst [$block getInsts] {
   }
   set master [[$inst getMaster] getName]
   if {![dict exists $used $name]} {
-    dict incr left $master
+    if {[spare_free $inst]} {
+      dict incr left $master
+    }
     continue
   }
   lassign [$inst getLocation] x y
