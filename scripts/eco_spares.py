@@ -16,6 +16,10 @@ from spares import FLOP_CLOCK_GATE, SPARE_LOGIC  # noqa: E402
 TAP_WEIGHT = 10
 TAP_LIMIT = 10
 TAP_BUFFER_REACH = 3
+# A path whose nets add up to less wire is left as the moves placed it. The
+# first changes of both grades stay under it (at most 167 um), so that their
+# netlists come out unchanged.
+PATH_LIMIT = 200
 SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_(\d+)$")
 
 
@@ -212,11 +216,20 @@ def main():
     inverter = SPARE_LOGIC["inv"]
     buffer = SPARE_LOGIC["buf"]
     taps = 0
+    lone = 0
     for reference, ends in sorted(readers.items()):
         rx, ry = place_of_reference(reference)
         far = [(name, pin) for name, pin in ends
                if abs(assigned[name][1] - rx) + abs(assigned[name][2] - ry) > TAP_LIMIT * dbu]
         if not far:
+            continue
+
+        # A lone inverter, mostly the remap's own tap, gets no relay. The
+        # moves above have already put it as near the register as the free
+        # inverters allow, so a relay would only add two stages and a longer
+        # register net in front of it.
+        if len(ends) == 1 and cells.get(ends[0][0]) == inverter:
+            lone += 1
             continue
         fx = sum(assigned[name][1] for name, _ in far) / len(far)
         fy = sum(assigned[name][2] for name, _ in far) / len(far)
@@ -247,6 +260,10 @@ def main():
         for name, pin in far:
             pins[name][pin] = net
         taps += 1
+
+    master_of = {name: netlist.master(spare) for name, (spare, _, _) in assigned.items()}
+    path_before, path_after, wire_final = straighten(assigned, free, master_of, pins, flops, rewires,
+                                                     places, place_of_reference, dbu)
 
     # nets: a cone net takes the name of its spare driver's output net
     net_of = {}
@@ -300,7 +317,9 @@ def main():
             stream.write(f"{assigned[name][0]}\t{name}\n")
     print(f"eco_spares: wire length of the cones' nets {wire_before / dbu:.0f} um nearest-first, "
           f"{wire_after / dbu:.0f} um after moves and swaps; {taps} registers read from over {TAP_LIMIT} um "
-          f"drive a spare beside them")
+          f"drive a spare beside them, {lone} drive their lone inverter")
+    print(f"eco_spares: longest path {path_before / dbu:.0f} um of wire, {path_after / dbu:.0f} um after "
+          f"straightening; wire length of the cones' nets {wire_final / dbu:.0f} um in all")
     print(f"eco_spares: {len(assigned)} spares used, "
           + ", ".join(f"{m} {used[m]}" for m in sorted(used))
           + "; left " + ", ".join(f"{m} {len(free[m])}" for m in sorted(free)))
@@ -379,6 +398,135 @@ def improve(assigned, free, master_of, pins, members, rewires, places, place_of_
         if gained == 0:
             break
     return start, sum(length(reference, False) for reference in nets)
+
+
+def straighten(assigned, free, master_of, pins, flops, rewires, places, place_of_reference, dbu):
+    """Moves or swaps the cells of the longest path, while it shortens, once
+    the nets of a path add up to over PATH_LIMIT of wire."""
+    outputs = {name: pins[name]["QN" if name in flops else "Y"] for name in assigned}
+    driver = {reference: name for name, reference in outputs.items()}
+    inputs = {name: sorted(reference for pin, reference in pins[name].items() if reference != outputs[name])
+              for name in assigned}
+    readers = defaultdict(list)
+    for name in sorted(assigned):
+        for reference in inputs[name]:
+            readers[reference].append(name)
+    ends = {reference for _, _, reference in rewires}
+    ends = sorted(ends | {pins[name]["D"] for name in flops if "D" in pins[name]})
+    sinks = defaultdict(list)
+    for register, pin, reference in rewires:
+        sinks[reference].append(places[register][1:])
+    nets = sorted(set(readers) | set(ends))
+
+    # combinational cells after their drivers; a flop starts a path
+    order = []
+    seen = set()
+
+    def visit(name):
+        if name in seen:
+            return
+        seen.add(name)
+        if name not in flops:
+            for reference in inputs[name]:
+                if reference in driver:
+                    visit(driver[reference])
+        order.append(name)
+
+    for name in sorted(assigned):
+        visit(name)
+
+    def length(reference):
+        points = [assigned[name][1:] for name in readers[reference]] + sinks[reference]
+        start = assigned[driver[reference]][1:] if reference in driver else place_of_reference(reference)
+        if start:
+            points.append(start)
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        return max(xs) - min(xs) + max(ys) - min(ys) if points else 0
+
+    def arrivals(wire):
+        arrival = {}
+        for name in order:
+            arrival[name] = 0 if name in flops else max(
+                [arrival.get(driver.get(reference), 0) + wire[reference] for reference in inputs[name]
+                 if reference in wire] or [0])
+        return arrival
+
+    def score(wire):
+        arrival = arrivals(wire)
+        totals = [arrival.get(driver.get(reference), 0) + wire[reference] for reference in ends]
+        return max(totals), sum(max(0, total - PATH_LIMIT * dbu) ** 2 for total in totals)
+
+    def critical(wire):
+        arrival = arrivals(wire)
+
+        def through(reference):
+            return arrival.get(driver.get(reference), 0) + wire[reference], reference
+
+        chain = []
+        reference = max(ends, key=through)
+        while reference in driver and driver[reference] not in chain:
+            chain.append(driver[reference])
+            if driver[reference] in flops or not inputs[driver[reference]]:
+                break
+            reference = max((r for r in inputs[driver[reference]] if r in wire), key=through, default=None)
+        return chain
+
+    def nearest(spots, x, y):
+        return sorted(spots, key=lambda spot: (abs(spot[1] - x) + abs(spot[2] - y), spot))[:8]
+
+    wire = {reference: length(reference) for reference in nets}
+    if not ends:
+        return 0, 0, sum(wire.values())
+    best = score(wire)
+    start = best[0]
+    if start <= PATH_LIMIT * dbu:
+        return start, start, sum(wire.values())
+    taps = {reference: max(value, TAP_LIMIT * dbu) for reference, value in wire.items()
+            if reference.startswith("register:")}
+    by_master = defaultdict(list)
+    for name in sorted(assigned):
+        by_master[master_of[name]].append(name)
+
+    # The register nets stay as short as they are, or within TAP_LIMIT,
+    # because they also load the base's own paths.
+    while True:
+        chosen = None
+        for name in critical(wire):
+            master = master_of[name]
+            around = [assigned[name][1:]] + [assigned[other][1:] for other in readers[outputs[name]]]
+            around += [assigned[driver[reference]][1:] for reference in inputs[name] if reference in driver]
+            moves = sorted({spot for x, y in around for spot in nearest(free[master], x, y)})
+            swaps = [other for other in by_master[master] if other != name]
+            for other, spot in [(None, spot) for spot in moves] + [(other, None) for other in swaps]:
+                current = assigned[name]
+                if other:
+                    assigned[name], assigned[other] = assigned[other], current
+                else:
+                    assigned[name] = spot
+                touched = set(inputs[name]) | {outputs[name]}
+                if other:
+                    touched |= set(inputs[other]) | {outputs[other]}
+                trial = dict(wire)
+                trial.update((reference, length(reference)) for reference in touched if reference in trial)
+                value = score(trial)
+                if other:
+                    assigned[other], assigned[name] = assigned[name], current
+                else:
+                    assigned[name] = current
+                if value < best and (chosen is None or value < chosen[0]) and \
+                        all(trial[reference] <= limit for reference, limit in taps.items()):
+                    chosen = (value, name, other, spot, trial)
+        if chosen is None:
+            break
+        best, name, other, spot, wire = chosen
+        if other:
+            assigned[name], assigned[other] = assigned[other], assigned[name]
+        else:
+            free[master_of[name]].remove(spot)
+            free[master_of[name]].append(assigned[name])
+            assigned[name] = spot
+    return start, best[0], sum(wire.values())
 
 
 def reference_out(reference, net_of, assigned, pins, flops):

@@ -861,3 +861,63 @@ def test_eco_spares_relays_keep_clear_of_the_remap_taps(tmp_path, liberty):
     relay_net = instances[spare_of["remap_3"]][1]["B"]
     assert relay_net != tap_net
     assert relay_net in [instances[spare_of[relay]][1]["Y"] for relay in relays]
+
+
+def test_eco_spares_gives_a_lone_tap_no_relay(tmp_path, liberty):
+    # the remap's tap on a register across the die, whose nearest free
+    # inverter lies 20 um from it
+    remap_text = REMAP.replace(f"pin\tremap_3\tB\tregister:{REG_C1}:QN", "pin\tremap_3\tB\tnet:tap_0") + (
+        f"cell\ttap_0\t{INV}\npin\ttap_0\tA\tregister:{REG_C1}:QN\npin\ttap_0\tY\tnet:tap_0\n")
+    places = dict(PLACES, **{REG_C1: (90000, 90000)})
+    result, netlist, outputs = eco(tmp_path, liberty, remap_text, places=places)
+    assert result.returncode == 0, result.stderr
+    uses = read_assignment(outputs["spare_patch.tsv"])
+    cells, _, flops, _ = read_patch(remap_text)
+    assert set(uses) == set(cells) | set(flops), sorted(set(uses) - set(cells) - set(flops))
+    assert uses["tap_0"] == "spare_inv_6"
+    instances = Netlist(str(outputs["eco.v"])).instances
+    assert instances["spare_inv_6"][1]["A"] == Netlist(str(netlist)).instances[REG_C1][1]["QN"]
+    assert instances[uses["remap_3"]][1]["B"] == instances["spare_inv_6"][1]["Y"]
+
+
+STRAIGHT_REMAP = f"""cell\tinv_a\t{INV}
+pin\tinv_a\tA\tregister:{REG_A}:QN
+pin\tinv_a\tY\tnet:a
+cell\tinv_b\t{INV}
+pin\tinv_b\tA\tregister:{REG_B}:QN
+pin\tinv_b\tY\tnet:b
+cell\tinv_c\t{INV}
+pin\tinv_c\tA\tregister:{REG_C1}:QN
+pin\tinv_c\tY\tnet:c
+cell\tsum\t{XOR2}
+pin\tsum\tA\tnet:a
+pin\tsum\tB\tnet:b
+pin\tsum\tY\tnet:sum
+cell\tlong\t{NAND2}
+pin\tlong\tA\tnet:sum
+pin\tlong\tB\tnet:b
+pin\tlong\tY\tnet:long
+cell\tshort\t{NAND2}
+pin\tshort\tA\tnet:a
+pin\tshort\tB\tnet:c
+pin\tshort\tY\tnet:short
+rewire\t{REG_C0}\tD\tnet:long
+rewire\t{REG_C1}\tD\tnet:short
+"""
+
+
+def test_eco_spares_straightens_the_longest_path(tmp_path, liberty):
+    # Of the two NAND2 spares, one lies beside the registers and one 130 um
+    # north. The short cone saves more wire on the near one, but the long
+    # cone already runs out to the only XOR2, far to the north-east, so the
+    # near one goes to the long cone.
+    places = dict(PLACES, **{"spare_inv_0": (9000, 7000), "spare_inv_1": (11000, 7000),
+                             "spare_inv_2": (13000, 11000), "spare_xor2_0": (120000, 100000),
+                             "spare_nand2_0": (10000, 15000), "spare_nand2_1": (10000, 140000)})
+    dropped = {"spare_xor2_1"} | {f"spare_nand2_{index}" for index in range(2, 6)}
+    result, _, outputs = eco(tmp_path, liberty, STRAIGHT_REMAP, dropped=dropped, places=places)
+    assert result.returncode == 0, result.stderr
+    uses = read_assignment(outputs["spare_patch.tsv"])
+    assert uses["sum"] == "spare_xor2_0"
+    assert (uses["long"], uses["short"]) == ("spare_nand2_0", "spare_nand2_1"), uses
+    assert re.search(r"longest path \d+ um of wire, \d+ um after straightening", result.stdout), result.stdout
