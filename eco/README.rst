@@ -192,3 +192,18 @@ hold buffer was needed, and the change's own paths have 460 ps (850 MHz)
 and 298 ps (1 GHz) of setup to spare. The worst paths of both revisions
 are base paths that the change does not touch. The sign-off figures of all
 four levels are in run 25.
+
+Reserve
+-------
+
+``make eco-reserve`` tries the pool's reserve on a second change of the
+same size: the same remapped cones, mapped onto the spares that the routed
+ECO revision left free, proved equal to the ECO's synthesis and rewired on
+a copy of the ECO revision as above, with the flow's final timing. A spare
+counts as free while its logic inputs are on tie nets. Where the nets of a
+path add up to over 200 um of wire, as the scattered spares of a second
+change make them, the mapping moves or swaps the cells of the longest path
+while it shortens. In run 27 the second change used 329 spares at 850 MHz
+and 331 at 1 GHz, changed no cell, and its changed ends kept 312.1 ps and
+107.1 ps of setup and 43.3 ps and 53.9 ps of hold in the flow's timing.
+After it, several types hold exactly the need of one more such change.
