@@ -8,10 +8,7 @@ between them: the base and the ECO revision of the Functional ECO notes. The
 four levels share the outline, pins, macros, keep-out and grid, and the two
 revisions of a grade share the clock tree and, from release 1.3, their base
 layers. This chapter lists what the chip receives and what it must provide.
-The view figures are those of release 1.3 (run 25, on the layouts of runs
-24 and 25). The clock, port-hold and drop tables below are still release
-1.2's (run 20); the 1.3 layouts' clock reports are in ``runs/reports/``
-(``*-clocks.txt``), and their sign-off read the drops of the release notes.
+Its figures are those of release 1.3, from the release run (run 26).
 
 Building
 --------
@@ -119,20 +116,22 @@ func:
 Level                    Setup at SS      Hold at FF
 =======================  ===============  ===============
 850 MHz base             25.1 ps          9.1 ps
-850 MHz ECO              22.7 ps          9.1 ps
+850 MHz ECO              23.5 ps          9.1 ps
 1 GHz base               25.0 ps          9.1 ps
-1 GHz ECO                20.3 ps          9.1 ps
+1 GHz ECO                24.0 ps          9.1 ps
 =======================  ===============  ===============
 
-The sign-off of run 25 reads +28.5, +27.8, +25.4 and +26.3 ps of setup on
-the same layouts, so the views are the more pessimistic by 0.4 to 6.0 ps.
-The ECO views read less than the base's because the metal-only change can
-mend timing only with spare buffers and rerouting; both ECO levels keep the
-20 ps that release 1.3 asks, the 1 GHz one with 0.3 ps to spare.
+The sign-off of run 26 reads +28.5, +30.0, +25.4 and +21.8 ps of setup on
+the same layouts. The views are the more pessimistic by 0.4 to 6.5 ps on
+three levels, and 2.2 ps less so on the 1 GHz ECO, whose worst sign-off
+path (from ``iedge_valid`` into an edge-store memory, a base path) loses
+3.6 ps to coupling from the rerouted nets in the sign-off's extraction.
+Both ECO levels keep the 20 ps that release 1.3 asks in their views.
 
-The layout flow keeps 25 ps of setup in its own extraction on every level
-(the leakage recovery's floor in the base, the ECO stage's aim in the ECO
-revision), so a chip that times the views finds that margin. The hold
+The base flow keeps 25 ps of setup in its own extraction (the leakage
+recovery's floor), so a chip that times the base views finds that margin.
+The metal-only ECO can mend timing only with spare buffers and rerouting,
+and ends at 22.3 ps (850 MHz) and 19.1 ps (1 GHz) in that extraction. The hold
 figures of the Hold section are the sign-off's.
 
 Clocks and resets
@@ -146,7 +145,7 @@ asserted asynchronously, and the block synchronizes their release. In scan
 shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 The chip balances its clock tree against the block's insertion delay, which
-the project's clock report gives for each grade's base in run 20. It is taken from the
+the project's clock report gives for each grade's base in run 26. It is taken from the
 clock pin to each register clock pin, midway between early and late arrival,
 and the spread between the earliest and the latest register is the skew. The
 last column is the largest distance of a memory's clock pin from the mean,
@@ -155,28 +154,27 @@ over the ten memories on ``clk``.
 =======  ======  =====  =====  ========  =========  ========  ===========  ============
 Grade    Corner  Clock  Sinks  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)  Macros (ps)
 =======  ======  =====  =====  ========  =========  ========  ===========  ============
-850 MHz  SS      clk    7,498  253.2     267.6      311.9     58.7         53.1
-850 MHz  SS      hclk   1,786  212.0     217.8      220.7     8.8          none
-850 MHz  FF      clk    7,498  140.1     148.9      179.8     39.8         32.1
-850 MHz  FF      hclk   1,786  117.4     119.7      122.8     5.3          none
-1 GHz    SS      clk    7,498  264.3     285.3      322.1     57.8         32.1
-1 GHz    SS      hclk   1,786  209.7     214.4      222.2     12.5         none
-1 GHz    FF      clk    7,498  145.5     158.1      182.5     37.0         20.0
-1 GHz    FF      hclk   1,786  115.5     118.7      124.3     8.8          none
+850 MHz  SS      clk    7,504  256.9     271.1      296.3     39.4         19.4
+850 MHz  SS      hclk   1,786  212.9     216.0      220.8     7.9          none
+850 MHz  FF      clk    7,504  142.3     150.4      171.2     28.9         12.2
+850 MHz  FF      hclk   1,786  116.4     119.3      126.1     9.7          none
+1 GHz    SS      clk    7,504  273.4     283.6      339.9     66.4         60.0
+1 GHz    SS      hclk   1,786  211.1     214.6      223.1     12.0         none
+1 GHz    FF      clk    7,504  148.4     158.9      189.7     41.3         33.2
+1 GHz    FF      hclk   1,786  116.6     118.8      125.1     8.4          none
 =======  ======  =====  =====  ========  =========  ========  ===========  ============
 
-The insertion delay grows by 119 to 127 ps on ``clk`` and 96 to 98 ps on
-``hclk`` from FF to SS, so the chip's tree must be balanced at both corners. The
-1 GHz grade's tree on ``clk`` is 18 ps deeper at SS than the 850 MHz one,
-and the chip must balance each grade against its own means.
+The mean insertion delay grows by 121 to 125 ps on ``clk`` and 96 to 97 ps
+on ``hclk`` from FF to SS, so the chip's tree must be balanced at both
+corners. The 1 GHz grade's tree on ``clk`` is 13 ps deeper at SS than the
+850 MHz one, and the chip must balance each grade against its own means.
 
-No clock report is made of the ECO revisions. Their sign-off (run 20) finds the
-clock tree unchanged apart from the two flops that the change adds, which
-its frozen check lists as the only allowed changes. They hang on two
-existing leaves of the sequencer's clock gate, which brings ``clk`` to 7,500
-sinks. The table therefore stands for the ECO revision as well, and its
-mean arrivals on ``clk``, as the sign-off measures them, are within 0.2 ps
-of the base's.
+No clock report is made of the ECO revisions. Their sign-off's ``frozen``
+check (run 26) finds the clock tree of each unchanged, with no exception,
+since the two flops that the change uses are spare flops that the base
+already hangs on leaves of the sequencer's clock gate (the 7,504 sinks on
+``clk`` count them). The table therefore stands for the ECO revision as
+well.
 
 Port budgets
 ------------
@@ -209,37 +207,37 @@ both modes. At every SRAM data, address and enable pin of the four levels
 the block keeps at least 13.4 ps (1,260 pins a level, read from the
 sign-off's timing by ``scripts/memory_hold.py``), since the flow mends those
 pins to 18 ps in its own extraction. Between other registers the worst is a
-scan input: 7.2 and 7.3 ps at 850 MHz and 7.9 and 6.7 ps at 1 GHz, base and
-ECO (run 20). At the ports hold is taken against the minimum delay of 0 ps,
+scan input: 7.6 ps at 850 MHz and 8.0 ps at 1 GHz, on both revisions
+(run 26). At the ports hold is taken against the minimum delay of 0 ps,
 with the 8 ps hold uncertainty and 5% OCV of the sign-off.
 
 ==========================  ===============  ===============  ===============  ===============
 Ports                       850 MHz, input   850 MHz, output  1 GHz, input     1 GHz, output
                             base / ECO (ps)  base / ECO (ps)  base / ECO (ps)  base / ECO (ps)
 ==========================  ===============  ===============  ===============  ===============
-Source link                 13.2 / 13.2      134.9 / 135.0    14.4 / 13.4      126.3 / 127.4
-Inter-edge link             8.7 / 8.7        123.2 / 123.3    16.1 / 15.0      52.8 / 53.9
-Levels link                 27.1 / 27.1      80.3 / 80.2      26.5 / 25.3      76.1 / 77.2
-Reconstruction link         12.8 / 12.7      69.2 / 69.2      21.4 / 20.3      64.4 / 65.4
-AHB-Lite                    8.9 / 8.9        56.3 / 56.3      8.3 / 8.3        72.5 / 72.5
-Scan, chains 0 to 15        11.4 / 11.3      56.5 / 56.6      15.4 / 16.7      57.1 / 58.6
-Scan, chains 16 and 17      44.6 / 44.6      120.7 / 120.7    45.4 / 45.4      127.1 / 127.1
+Source link                 9.1 / 9.2        119.3 / 119.2    10.6 / 11.0      130.4 / 129.9
+Inter-edge link             8.2 / 8.3        88.2 / 88.1      10.8 / 11.3      73.4 / 72.9
+Levels link                 32.7 / 32.8      76.7 / 76.6      26.0 / 26.2      80.3 / 79.8
+Reconstruction link         37.4 / 37.5      62.7 / 62.7      24.3 / 24.8      68.4 / 68.0
+AHB-Lite                    10.1 / 10.1      58.2 / 58.2      9.2 / 9.2        68.6 / 68.6
+Scan, chains 0 to 15        12.4 / 12.5      46.9 / 46.8      12.6 / 13.1      43.7 / 44.1
+Scan, chains 16 and 17      50.6 / 50.6      132.1 / 132.1    24.2 / 24.2      138.3 / 138.3
 ==========================  ===============  ===============  ===============  ===============
 
 ``make port-hold`` reads these with the sign-off's parasitics and
 constraints in an OpenROAD session whose worst hold slack equals the
-sign-off's. The worst input path runs from ``iedge_data[54]`` into a
-register of ``u_edge_store`` at 850 MHz, and from ``hwdata[3]`` into
+sign-off's. The worst input path runs from ``iedge_data[71]`` into a
+register of ``u_edge_store`` at 850 MHz, and from ``hwdata[12]`` into
 ``u_ahb_regs`` at 1 GHz.
 
 Flat timing of a block inside a top has read hold 4 to 6 ps worse on this kit
 than the block's own sign-off. The SRAM pins keep at least 7 ps beyond that
-loss. Between other registers the block leaves 6.7 to 7.9 ps, at scan inputs,
+loss. Between other registers the block leaves 7.6 to 8.0 ps, at scan inputs,
 which is at the edge of that loss, so the chip's flat timing must check hold
 at the scan inputs of every instance, and a miss there is mended in the
 block. At the ports the chip must leave 6 ps of every slack above to that
-loss, which leaves at least 2.3 ps at the inputs (AHB-Lite at 1 GHz) and
-46.8 ps at the outputs, and that is all that the chip's own skew and hold
+loss, which leaves at least 2.2 ps at the inputs (the inter-edge link at
+850 MHz) and 37.7 ps at the outputs, and that is all that the chip's own skew and hold
 at those pins may take.
 
 Pins
@@ -303,8 +301,8 @@ must place each instance so that its bumps fall on these points, or repeat
 the analysis with its own.
 
 The drop is static, from the power of the workload run at TT at each
-grade's clock (56.29 mW and 56.31 mW at 850 MHz, 66.84 mW and 66.87 mW at
-1 GHz, base and ECO, in run 20). The specification's limit of 2% per rail
+grade's clock (56.35 mW and 56.38 mW at 850 MHz, 67.04 mW and 67.07 mW at
+1 GHz, base and ECO, in run 26). The specification's limit of 2% per rail
 covers the block, the chip's grid and the package together, since their
 drops add. The chip's grid and package must therefore keep within what the
 block leaves at each instance.
@@ -312,14 +310,14 @@ block leaves at each instance.
 =======  =======  ===============  ===============  ===========================
 Grade    Net      Drop, base       Drop, ECO        Left of the 2% for the chip
 =======  =======  ===============  ===============  ===========================
-850 MHz  ``VDD``  1.09% (7.66 mV)  1.09% (7.66 mV)  0.91%
+850 MHz  ``VDD``  0.95% (6.62 mV)  0.95% (6.62 mV)  1.05%
 850 MHz  ``VSS``  1.45% (10.2 mV)  1.45% (10.2 mV)  0.55%
-1 GHz    ``VDD``  1.14% (8.0 mV)   1.14% (8.0 mV)   0.86%
+1 GHz    ``VDD``  1.11% (7.78 mV)  1.11% (7.78 mV)  0.89%
 1 GHz    ``VSS``  1.70% (11.9 mV)  1.70% (11.9 mV)  0.30%
 =======  =======  ===============  ===============  ===========================
 
 The worst point on ``VDD`` is an SRAM clock buffer near the north edge, at
-(198.1, 150.9) at 850 MHz and (183.2, 152.0) at 1 GHz, and on ``VSS`` the
+(183.2, 152.0) on both grades, and on ``VSS`` the
 north-east reconstruction FIFO at (225.3, 135.4), in the north-east corner,
 which no ``VSS`` pad covers. At 1 GHz the chip has 0.30% of ``VSS`` left
 there, so its grid and package must hold the drop near that corner
@@ -343,7 +341,7 @@ estimates:
   without cell delays, so glitch power is left out.
 
 The rule deck draws 77 of the die's 384 windows in a run. Over three draws
-it checked 157 windows of release 1.1's 850 MHz base and 155 of its ECO
-revision (run 16), and 155 of each 1 GHz revision (run 21), with no
+it checked 158 and 157 windows of the 850 MHz base and ECO revision of
+release 1.3 and 160 of each 1 GHz revision (runs 25 and 26), with no
 violation, so the chip's own DRC of its merged layout must cover the block
 in full.

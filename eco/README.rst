@@ -159,8 +159,8 @@ stage.
 Result
 ------
 
-Release 1.3 makes the change on the routed bases of runs 24 and 25 (the
-1 GHz base was built again in run 25), each with its pool of 1,099 spares.
+Release 1.3 makes the change on the routed bases of the release run
+(run 26), each with its pool of 1,099 spares.
 Synthesis remaps the cones into 327 cells at 850 MHz (89 of them the
 inverters beside the registers read) and 329 at 1 GHz, and with the two
 spare flops the change uses 329 and 331 spares.
@@ -177,21 +177,21 @@ Flops                    2                2
 Spare hold buffers       0                0
 Cells added, removed,    0                0
 resized or moved
-Nets rerouted (stage)    544              542
-Nets rerouted            557              544
+Nets rerouted (stage)    543              543
+Nets rerouted            554              546
 (sign-off)
-Wire of the cones' nets  2,641 um         2,544 um
-Setup, flow's            +21.6 ps         +19.1 ps
+Wire of the cones' nets  2,636 um         2,563 um
+Setup, flow's            +22.3 ps         +19.1 ps
 extraction
-Setup in the views       22.7 ps          20.3 ps
-Setup at sign-off        +27.8 ps         +26.3 ps
+Setup in the views       23.5 ps          24.0 ps
+Setup at sign-off        +30.0 ps         +21.8 ps
 =======================  ===============  ===============
 
 Every changed end met the hold margin on the extracted wires, so no spare
-hold buffer was needed, and the change's own paths have 460 ps (850 MHz)
-and 298 ps (1 GHz) of setup to spare. The worst paths of both revisions
-are base paths that the change does not touch. The sign-off figures of all
-four levels are in run 25.
+hold buffer was needed, and the change's own paths have 481.9 ps (850 MHz)
+and 324.4 ps (1 GHz) of setup to spare in the flow's extraction. The worst
+paths of both revisions are base paths that the change does not touch. The
+sign-off figures of all four levels are in run 26.
 
 Reserve
 -------

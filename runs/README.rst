@@ -63,4 +63,13 @@ Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Re
 25   a95a46c  1 GHz        +25.4   0        +8.0   -         0    18880       ``25``
 25   a95a46c  1 GHz ECO    +26.3   0        +8.0   -         0    18880       ``25``
 25   a95a46c  DRC          -       -        -      -         0    -           ``25``
+26   0d079fc  release      +28.5   0        +7.6   -         0    18218       ``26``
+26   0d079fc  ECO          +30.0   0        +7.6   -         0    18218       ``26``
+26   0d079fc  1 GHz        +25.4   0        +8.0   -         0    18880       ``26``
+26   0d079fc  1 GHz ECO    +21.8   0        +8.0   -         0    18880       ``26``
+26   0d079fc  DRC          -       -        -      -         0    -           ``26``
+27   871b347  reserve      +18.4   0        +8.2   -         0    18218       ``27``
+27   871b347  1 GHz res.   -239.0  -1824.5  +9.1   -         0    18880       ``27``
+27   ef76f29  reserve      +17.8   0        +8.1   -         0    18218       ``27``
+27   ef76f29  1 GHz res.   +16.1   0        +9.1   -         0    18880       ``27``
 ===  =======  ===========  ======  =======  =====  ========  ===  ==========  ======
