@@ -52,7 +52,14 @@ views of every level were built and read back, and ``make worst-paths`` and
 split come from ``scripts/hold_power.py``, run by hand on this run's routed
 layouts and sign-off folders after the run, and the spares' power from the
 sign-off's instance powers. ``runs/reports/`` holds this run's excerpts,
-spare reports, worst paths and view check.
+spare reports, worst paths and view check. The layout pictures that
+``make picture`` and ``make picture-eco`` make from this run's layouts equal
+those in ``doc/images/`` byte for byte, and ``make picture-spares`` gave the
+two spare pictures, which changed with the ECO's spares.
+
+``.ci/run`` passed from fresh clones at d2ae12b and at 1ecb60f, which adds
+this run's documents (11 steps, 0 failed, 1,659 s and 1,143 s of steps, the
+first beside this run's 1 GHz sign-off).
 
 The ECO levels against run 25
 -----------------------------
