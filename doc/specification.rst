@@ -240,8 +240,182 @@ Release  Target                          Limit
                                          type, and the need again in reserve
 1.3      ECO timing in the views         at least +20 ps of setup
 1.3      all four levels                 the release 1.2 targets
+1.4      eight-lane derivative and its   the release 1.3 targets on an outline
+         ECO revision                    of their own, loop at most 22 cycles
+                                         and macroblock interval at most 360
+1.4      four-lane levels                as released in 1.3
 =======  ==============================  =====================================
 
 Hold at the SRAM pins is held above the others because the memories have
 typical views only, and a chip that times the block flat has read hold 4 to
 6 ps worse than the block alone on this kit.
+
+Eight-lane derivative
+---------------------
+
+The derivative ``imr_rq8`` is the 850 MHz block with ``RQ_LANES = 8``. It is
+built from the same RTL, whose top parameter takes its default from the
+define ``IMR_RQ_LANES``, and its design file (``designs/imr_rq8.json``) sets
+the define, because the testbench does not override parameters. Its ECO
+revision ``imr_rq8_eco`` carries the functional change as a metal-only change
+on its own spares. Clocks, port budgets, macro powers, routing layers and the
+IR drop limit are those of the four-lane 850 MHz block. The four-lane levels
+are unchanged by the derivative, and their synthesized netlists must stay the
+same as release 1.3's.
+
+Loop at eight lanes
+~~~~~~~~~~~~~~~~~~~
+
+A block's 16 coefficients are requantized in two groups of eight, so the
+groups, the coded-block flag and every step after them come two cycles
+earlier than with four lanes. The loop is 22 cycles and the macroblock
+interval 16 x 22 + 8 = 360 cycles, the limits of the derivative.
+
+=======  =====================================================================
+Cycle    Work
+=======  =====================================================================
+0 - 4    candidate ``k`` predicted in cycle ``k``, SATD input in ``k + 1``
+5 - 8    costs of candidates 0 to 4 compared
+9        winner predicted again
+10       residual and row transform
+11       column transform
+12       ``rq_start``; groups 0 and 1 visible in cycles 16 and 17
+16 - 17  dequantization of group ``g`` in cycle ``16 + g``
+17       coded-block flag visible (``rq_done``) and the level word written
+18 - 19  inverse transform, rows then columns
+19       source read of the next block
+20       reconstruction, with the residual when the flag is set
+21       rebuilt edges and reconstruction word written; the next block's
+         cycle 0 follows
+=======  =====================================================================
+
+The chroma slot table keeps its issue cycles: costing and the DC terms are
+issued in cycles 10 to 17 of blocks 0 to 2, and the AC chains read their
+sources in cycles 16 and 20 of blocks 3 to 6. The chain steps follow with
+``G = 2`` and wrap at 22 cycles. The Cr DC transform therefore moves from
+cycle 23 of block 2 to cycle 1 of block 3 and its requantizer start to
+cycle 2, and the forward transform of the second AC chain of each block falls
+in cycle 0 of the next. The units are then used as follows, with no unit
+taken twice in a cycle and the requantizer started at most every second
+cycle.
+
+====================  ===========  ==========================================
+Unit                  Luma         Chroma
+====================  ===========  ==========================================
+source read           19           11 to 18; 16 and 20
+predictor             0 to 4, 9    12 to 19; 17 and 21; 6 and 10
+SATD input            1 to 5       13 to 20
+forward transform     10           13 to 20; 18 and 0
+requantizer start     12           20 and 2; Cr DC in 2 of block 3
+dequantizer           16 and 17    3 and 4, 7 and 8
+inverse transform     18           5 and 9; inverse DC in 3 and 7
+reconstruction        20           7 and 11
+level words           17           3 and 7
+reconstruction words  21           8 and 12
+====================  ===========  ==========================================
+
+Requantizer at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every latency of the microarchitecture stays as it is, so the 22-cycle loop
+has no cycle to spare and the requantizer must do eight products and eight
+rate-distortion decisions in each cycle of the 1,176 ps period. On the first
+eight-lane synthesis the worst path before repair runs from the sequencer's
+start into the products (``u_requant.s2_product``) and misses by 185.5 ps,
+against 156.1 ps for four lanes. The requantizer is restructured for eight
+lanes without a register in the loop's chain. Selections that a group's stage
+makes from the unit's kind, QP and lambda are made a cycle earlier from
+registered values, as a digit recurrence prepares its selection ahead of
+the step that uses it (The Design and Implementation of the Algorithm and
+Architecture of the Carry-Free Divider, section 3), and sums carried from
+group to group are held in carry-save form and resolved once (A Low Power
+Multiplier with Modified Carry Save Array, section 2.3). The four-lane structure
+is kept, so the released netlists do not change, and the eight-lane outputs
+must be equal cycle for cycle to those of the RTL before the restructuring.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first eight-lane synthesis, before the restructuring, gives 67,621 cells,
+9,778 of them flip-flops, and 8,858 um\ :sup:`2` of standard cells beside the
+9,292 um\ :sup:`2` of macros (the first size run gave 68,110 cells). The
+limit of 136,000 cells leaves room for the restructuring. The outline follows
+the base's rule from the count at the RTL freeze, and is measured by the
+project's layout check (54% utilization of the core, within 3 points).
+
+======================================================  ===================
+Item                                                    Area (um\ :sup:`2`)
+======================================================  ===================
+Standard cells at synthesis                             8,858
+Scan flops (0.0729 each)                                713
+Clock tree, buffering and repair (15% on the above)     1,436
+Macros                                                  9,292
+Total                                                   20,298
+Core at 54%                                             37,589
+======================================================  ===================
+
+That gives a die of 244.512 x 163.08 um and a core of 237.6 x 158.76 um
+(37,722 um\ :sup:`2`), 10% more than the base's. At sign-off the base's
+standard cells come to 1.21 times their synthesized area, which puts the
+derivative's at about 10,700 um\ :sup:`2`.
+
+The floorplan is computed by the base's rules from the derivative's outline,
+so each macro keeps its place in the data flow and each channel its width,
+and the extra width and height go to the engine between them. Positions are
+lower-left corners in die coordinates.
+
+===========================  ===========  ============================  ======
+Macro                        Count        Position (um)                 Orient
+===========================  ===========  ============================  ======
+source buffers               2            (3.456, 38.88),               MY, R0
+                                          (40.176, 38.88)
+levels buffers               2            (207.792, 2.16),              R0
+                                          (207.792, 49.68)
+reconstruction FIFOs         2            (211.68, 125.28),             MY, R0
+                                          (232.392, 125.28)
+line SRAMs                   4            x = 96.768, 125.712,          MY, R0
+                                          146.448, 175.392; y = 118.8
+===========================  ===========  ============================  ======
+
+The 14 x 14 um keep-out is centred 40% across from the west edge and at
+mid-height, from (90.72, 74.52) to (104.72, 88.52), between the source
+buffers and the line SRAMs. It holds no cells and no M1 to M4 routing.
+
+=========  ===============  =====  ============================================
+Edge       Span (um)        Layer  Pins
+=========  ===============  =====  ============================================
+west       38.88 - 122.88   M4     source link
+north      3.456 - 56.896   M5     AHB-Lite
+north      96.768 - 192.11  M5     inter edges
+east       2.16 - 96.48     M4     levels link
+east       96.48 - 160.92   M4     reconstruction link
+south      56.896 - 207.79  M5     ``clk`` at 132.348, resets, test and scan
+=========  ===============  =====  ============================================
+
+Signals are routed on M1 to M7. The grid keeps the base's layers, widths and
+via arrays. Its M8 pitch is rebuilt for the outline: the core's 158.76 um
+height takes 30 pitches of 5.292 um, so the horizontal mesh ends half a pitch
+from the core's edge at the top as at the bottom, and the 237.6 um width takes
+44 of the M9 mesh's 5.4 um. Every 16 um bump pad still covers at least two
+straps of its rail. The base's drop was 1.45% at 56.35 mW over 34,227
+um\ :sup:`2` of core, and the derivative's power density is estimated at
+about a tenth more, which leaves the drop well inside the 2% limit.
+
+Spares and the change at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional change is the base's patch (``eco/imr_eco.patch``), which
+applies to the restructured RTL unchanged. With eight lanes the luma groups
+are two (``dq_grp`` 0 and 1), lane ``i`` of group ``g`` holds scan position
+``8g + i``, and the two registers follow the groups in cycles 16 and 17. The
+flag is changed in cycle 17, so the change adds no cycle and the loop stays at
+22. Its cones read eight lanes of group levels instead of four.
+
+The derivative's pool is sized from its own remapped change, by the base's
+rule: three times the need of each type, twice for the change and once as a
+reserve, with the base's XOR, XNOR, buffer, hold-buffer and scan-flop
+additions. It is placed as in the base, denser on the registers that the
+change reads and writes. The ECO revision must use spares only, keep at least
++20 ps of setup in its views, and leave ``base_layers``, ``clock_tree``,
+``pins``, ``pin_order`` and ``outline`` unchanged with the grid's layers above
+M7.
