@@ -92,6 +92,75 @@ added cases S1 to S4. Test names are runs of the top-level testbench
      - A macroblock starts only when a levels slot is free and the reconstruction FIFO has 24 words free beyond those promised
      - ``backpressure`` (stalls of 2,000 to 5,000 cycles on each output)
 
+Eight-lane derivative
+---------------------
+
+The specification's section on the eight-lane derivative was read once,
+before its RTL changed, for failures in ordinary operation, in limits,
+errors and mode changes, and in the budgets. The reader confirmed the loop
+and slot cycles from the sequencer's constants at ``G = 2``, the change's
+scan positions, and the twelve testbench runs at eight lanes in both
+revisions. Cases Q1 to Q10 are its findings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The derivative's spare pool is a copy of the four-lane pool, while its change reads 128 bits of group levels instead of 64 and needs about twice the cells of each type, so the reserve and possibly the change itself find no spares, and a short pool can only be mended by adding cells
+     - serious
+     - The pool is written from the derivative's own remap at the RTL freeze, three times the need of each type, and the ECO stage stops when a type of the pool holds less than three times its remap's need
+     - ``scripts/spare_pool.py`` and its tests; run 29
+   * - Q2
+     - The cycle-for-cycle compare and the RTL reset check build the design without the define, so at eight lanes they compare four lanes with four lanes and pass without ever running the eight-lane requantizer
+     - serious
+     - Both take the level's design file, with its defines, on both sides, and the eight-lane compare has a reference commit of its own from before the restructuring
+     - ``make compare GRADE=rq8`` and its test on a one-line eight-lane change; run 28
+   * - Q3
+     - The restructuring moved only selections inside the requantizer, while the worst path starts at the unit's kind in the sequencer and runs through the DC multiplexer of ``rq_coef`` and the per-lane selects before the products
+     - serious
+     - The eight-lane build decodes the next unit's selects from registered values a cycle ahead, the DC multiplexer included, without a register in the loop's chain and with the four-lane structure kept
+     - the eight-lane synthesis, placement and sign-off timing; runs 28 and 29
+   * - Q4
+     - Through release 1.3 the derivative would inherit the area, power and grid targets of the four-lane outline, which a larger design can never meet
+     - moderate
+     - The derivative's targets state its own outline, utilization, grid and power, reported beside the base's
+     - the release targets table; README
+   * - Q5
+     - The derivative's sign-off configuration cannot be read before its first routed layout, because its bump feed points come from the routed DEF, and CI does not run the derivative
+     - moderate
+     - The feed points are written from the floorplan's grid, and CI takes the derivative through placement, the bench at eight lanes and the loop and interval limits
+     - ``make ci``; ``signoff validate`` on both levels
+   * - Q6
+     - A metal-only ECO cannot resize a cell, so a derivative base that closes with little margin leaves its ECO revision short of the +20 ps in the views
+     - moderate
+     - The derivative base is closed with the base's margins, the paths from the registers that the change reads keep 105 ps through the recovery, and the base's views are checked before the ECO
+     - ``make views-check GRADE=rq8``; run 29
+   * - Q7
+     - The read of ``rq_levels`` at ``LW*dq_grp`` can pass the end of the vector at eight lanes, because ``dq_grp`` counts on past the groups between them and has no reset
+     - minor
+     - The read takes only the low bits of ``dq_grp`` that number a group, which leaves the four-lane expression as it was
+     - index checks of ``make units`` at eight lanes, which fail on the old RTL
+   * - Q8
+     - Values prepared a cycle ahead for the next unit would be overwritten by a start two cycles after the last one
+     - minor
+     - Prepared values have registers of their own, and starts stay four or more cycles apart as the slot table gives
+     - the requantizer's unit bench at eight lanes
+   * - Q9
+     - The claim that every bump pad covers two straps of its rail fails for the pad columns that lie off the die
+     - minor
+     - The claim is made for the pads over the core, and the drop is taken from the sign-off's analysis
+     - sign-off ``ir`` on both derivative levels
+   * - Q10
+     - The outline was set before the RTL freeze, and nothing shows that the four-lane netlists stay as released
+     - minor
+     - The outline is set again from the frozen netlist with a goal on the die area, and the four-lane netlists are checked against release 1.3's checksums
+     - ``make netlist-unchanged`` at both grades; the layout check's utilization
+
 Points left open by the review
 ------------------------------
 

@@ -243,6 +243,11 @@ Release  Target                          Limit
 1.4      eight-lane derivative and its   the release 1.3 targets on an outline
          ECO revision                    of their own, loop at most 22 cycles
                                          and macroblock interval at most 360
+1.4      derivative's area, power and    its own outline at 54% utilization,
+         grid                            with a grid rebuilt for it, and power
+                                         at TT and standard-cell area reported
+                                         beside the base's, in place of the
+                                         release 1.0 and 1.1 figures
 1.4      four-lane levels                as released in 1.3
 =======  ==============================  =====================================
 
@@ -396,10 +401,14 @@ Signals are routed on M1 to M7. The grid keeps the base's layers, widths and
 via arrays. Its M8 pitch is rebuilt for the outline: the core's 158.76 um
 height takes 30 pitches of 5.292 um, so the horizontal mesh ends half a pitch
 from the core's edge at the top as at the bottom, and the 237.6 um width takes
-44 of the M9 mesh's 5.4 um. Every 16 um bump pad still covers at least two
-straps of its rail. The base's drop was 1.45% at 56.35 mW over 34,227
-um\ :sup:`2` of core, and the derivative's power density is estimated at
-about a tenth more, which leaves the drop well inside the 2% limit.
+44 of the M9 mesh's 5.4 um. Every 16 um bump pad over the core still covers
+at least two straps of its rail, while the pad columns beyond the east and
+west edges of the core feed nothing, as in the base. The base's drop was
+1.45% at 56.35 mW over 34,227 um\ :sup:`2` of core, set by the register
+files in the north-east corner. The derivative's power density is estimated
+at about a tenth more, and its register files are as far from a VSS feed as
+the base's, which leaves the drop inside the 2% limit. The sign-off's drop
+analysis on the derivative's layout decides it.
 
 Spares and the change at eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
