@@ -12,8 +12,14 @@ foreach lib $env(SYNTH_MACRO_LIBS) {
 # and the fractional-drive cells are barred as the platform bars them
 set_dont_use $env(SYNTH_DONT_USE)
 
-# design
-read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_SOURCES)
+# design, with the defines of a derivative (NAME=VALUE words)
+set defines {}
+if {[info exists env(SYNTH_DEFINES)]} {
+  foreach define $env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $env(SYNTH_TOP) {*}$defines {*}$env(SYNTH_SOURCES)
 
 # registers keep their names, polarity and count, so that the register checks and
 # the scan scripts find every register of the source
