@@ -1,6 +1,7 @@
-# Speed grades: GRADE=850mhz (the default) or GRADE=1ghz. Each grade has its
-# own build folder and sign-off levels, and takes the same constraint files
-# with the core clock's period in ps as a variable.
+# Speed grades: GRADE=850mhz (the default) or GRADE=1ghz, and the eight-lane
+# derivative GRADE=rq8 at 850 MHz. Each has its own build folder and sign-off
+# levels, and takes the same constraint files with the core clock's period in
+# ps as a variable.
 GRADE ?= 850mhz
 ifeq ($(GRADE),850mhz)
 BUILD ?= build
@@ -10,9 +11,21 @@ else ifeq ($(GRADE),1ghz)
 BUILD ?= build/1ghz
 LEVEL := imr_1ghz
 export IMR_CLK_PERIOD := 1000
+else ifeq ($(GRADE),rq8)
+# the eight-lane derivative at 850 MHz, on an outline of its own
+BUILD ?= build/rq8
+LEVEL := imr_rq8
+export IMR_CLK_PERIOD := 1176
+RTL_DEFINES := IMR_RQ_LANES=8
+SPARE_POOL := flow/spare_pool_rq8.tsv
+POWER_SOURCES := signoff/imr_rq8.power.toml
 else
-$(error GRADE is 850mhz or 1ghz, not $(GRADE))
+$(error GRADE is 850mhz, 1ghz or rq8, not $(GRADE))
 endif
+RTL_DEFINES ?=
+SPARE_POOL ?= flow/spare_pool.tsv
+POWER_SOURCES ?= signoff/imr.power.toml
+export IMR_GRADE := $(GRADE)
 ECO_LEVEL := $(LEVEL)_eco
 
 include tools/flow.mk
@@ -42,7 +55,7 @@ endef
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call inputs_changed,$@,$(SYNTH_INPUTS),IMR_CLK_PERIOD=$(IMR_CLK_PERIOD) $(call synth_command,$(RTL_FILES),$(FUNC_SDC),$(BUILD)/synth))
+	$(call inputs_changed,$@,$(SYNTH_INPUTS),IMR_CLK_PERIOD=$(IMR_CLK_PERIOD) $(RTL_DEFINES) $(call synth_command,$(RTL_FILES),$(FUNC_SDC),$(BUILD)/synth))
 
 $(BUILD)/synth/imr.v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
@@ -53,13 +66,13 @@ synth: $(BUILD)/synth/imr.v
 
 # the spare cell pool, added to the synthesized netlist
 SPARE_NETLIST := $(BUILD)/spares/imr.v
-SPARE_INPUTS := $(BUILD)/synth/imr.v scripts/spares.py scripts/eco_patch.py flow/spare_pool.tsv
+SPARE_INPUTS := $(BUILD)/synth/imr.v scripts/spares.py scripts/eco_patch.py $(SPARE_POOL)
 
 $(BUILD)/spares/inputs.sha256: $(BUILD)/synth/imr.v FORCE
 	$(call inputs_changed,$@,$(SPARE_INPUTS))
 
 $(SPARE_NETLIST): $(BUILD)/spares/inputs.sha256
-	$(PYTHON) scripts/spares.py $(BUILD)/synth/imr.v flow/spare_pool.tsv --liberty $(CHECK_LIBS) -o $@.new
+	$(PYTHON) scripts/spares.py $(BUILD)/synth/imr.v $(SPARE_POOL) --liberty $(CHECK_LIBS) -o $@.new
 	mv $@.new $@
 
 spares: $(SPARE_NETLIST)
@@ -195,7 +208,7 @@ record:
 DRC_SEEDS ?= 2 3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-drc-review: $(BUILD)/final/imr.def $(BUILD)/eco/final/imr.def signoff/imr.power.toml signoff/$(ECO_LEVEL).frozen.toml
+drc-review: $(BUILD)/final/imr.def $(BUILD)/eco/final/imr.def $(POWER_SOURCES) signoff/$(ECO_LEVEL).frozen.toml
 	for seed in $(DRC_SEEDS); do \
 	  $(SIGNOFF) run signoff/$(LEVEL).toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/$(LEVEL)_seed$$seed || exit 1; \
 	  $(SIGNOFF) run signoff/$(ECO_LEVEL).toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/$(ECO_LEVEL)_seed$$seed || exit 1; \

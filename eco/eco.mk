@@ -52,12 +52,13 @@ eco-patch: $(ECO_PATCH_FILE)
 # the cones remapped onto the spare types
 ECO_REMAP := $(BUILD)/eco/remap
 
-$(ECO_REMAP)/remap.tsv: $(ECO_PATCH_FILE) scripts/spare_remap.py scripts/spares.py tools/flow.mk
+$(ECO_REMAP)/remap.tsv: $(ECO_PATCH_FILE) scripts/spare_remap.py scripts/spares.py scripts/spare_pool.py $(SPARE_POOL) tools/flow.mk
 	rm -rf $(ECO_REMAP)
 	mkdir -p $(ECO_REMAP)
 	$(PYTHON) scripts/spare_remap.py cone $(ECO_PATCH_FILE) --liberty $(CHECK_LIBS) --period $(IMR_CLK_PERIOD) --work $(ECO_REMAP)
 	$(call remap_command,$(ECO_REMAP))
 	$(PYTHON) scripts/spare_remap.py read $(ECO_PATCH_FILE) --work $(ECO_REMAP) --mapped $(ECO_REMAP)/mapped.v -o $@.new
+	$(PYTHON) scripts/spare_pool.py $(SPARE_POOL) $@.new
 	mv $@.new $@
 
 eco-remap: $(ECO_REMAP)/remap.tsv
@@ -115,7 +116,7 @@ $(ECO_FINAL)/spares.txt: $(ECO_FINAL)/imr.def $(BUILD)/signoff/$(ECO_LEVEL)/repo
 	  $(BUILD)/signoff/$(ECO_LEVEL)/report.json -o $@
 
 # sign-off of the ECO layout, after the floorplan and scan checks on it
-eco-signoff: $(ECO_FINAL)/imr.def $(ECO_NETLIST) signoff/imr.power.toml
+eco-signoff: $(ECO_FINAL)/imr.def $(ECO_NETLIST) $(POWER_SOURCES)
 	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(CHAIN_REPORT)
 	mkdir -p $(BUILD)/signoff
 	$(call kept,$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(ECO_LEVEL),$(BUILD)/signoff/$(ECO_LEVEL).txt)

@@ -2,7 +2,7 @@ Clear the coded-block flag of a luma block whose only level is a one at scan pos
 
 --- a/rtl/mb_ctrl.sv
 +++ b/rtl/mb_ctrl.sv
-@@ -143,6 +143,9 @@
+@@ -144,6 +144,9 @@
    localparam int C_WR   = 19 + G;
    localparam int C_SRC  = LOOP - 3;
  
@@ -12,7 +12,7 @@ Clear the coded-block flag of a luma block whose only level is a one at scan pos
    // chroma operation stages, counted from the decision to issue
    localparam int S_READ  = 1;
    localparam int S_PRED  = 2;
-@@ -288,6 +291,16 @@
+@@ -289,6 +292,16 @@
    logic          rw_luma;
    logic          rw_chroma;
  
@@ -29,9 +29,9 @@ Clear the coded-block flag of a luma block whose only level is a one at scan pos
    assign qp_y        = mb_cfg[5:0];
    assign qp_c        = mb_cfg[11:6];
    assign lambda_mode = mb_cfg[27:12];
-@@ -685,6 +698,32 @@
-   assign dq_grp_idx = dq_grp;
-   assign dq_lvl     = dq_luma ? rq_grp_lvl : rq_levels[LW*dq_grp +: LW];
+@@ -688,6 +701,32 @@
+   // rq_levels takes only the bits that number a group
+   assign dq_lvl     = dq_luma ? rq_grp_lvl : rq_levels[LW*dq_grp[GW-1:0] +: LW];
  
 +  // lone level of one over the luma groups
 +  always_comb begin
@@ -62,7 +62,7 @@ Clear the coded-block flag of a luma block whose only level is a one at scan pos
    // inverse transforms
    always_ff @(posedge gclk) begin
      if (!rst_n)
-@@ -756,7 +795,7 @@
+@@ -759,7 +798,7 @@
        win_pred <= pred_out;
  
      if (lw_luma)

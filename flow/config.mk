@@ -25,8 +25,15 @@ export GDS_ALLOW_EMPTY = fake.*
 # RTL and the scan swap. The platform sets this list after this file, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# floorplan
+# floorplan: each outline is floorplan.py's size for the build's synthesized
+# netlist at its RTL freeze
+ifeq ($(IMR_GRADE),rq8)
+export DIE_AREA = 0 0 244.512 163.08
+export PDN_M8_PITCH = 5.292
+else
 export DIE_AREA = 0 0 233.28 155.52
+export PDN_M8_PITCH = 5.4
+endif
 export CORE_AREA = $(shell $(PYTHON_EXE) $(PROJECT)/flow/floorplan.py core $(DIE_AREA))
 export FLOORPLAN_PLAN = $(BUILD)/floorplan/plan.tcl
 export PROJECT_FLOW = $(PROJECT)/flow

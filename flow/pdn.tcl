@@ -18,7 +18,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # joined by its own via arrays and no stack leaves an M7 pad wider than the
 # layer's limit
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.35
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
+# the horizontal mesh takes a whole number of pitches over the core's height
+set mesh_pitch $::env(PDN_M8_PITCH)
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}

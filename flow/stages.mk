@@ -184,11 +184,12 @@ port-hold: $(VIEW_FINAL)/imr.def
 	  || { tail $(BUILD)/worst_paths/$(REVISION)/port_hold.log; exit 1; }
 	cat $(BUILD)/worst_paths/$(REVISION)/port_hold.tsv
 
-# supply feed points of the bump array, committed for the sign-off run
-signoff/imr.power.toml: $(BUILD)/final/imr.def scripts/power_sources.py
+# supply feed points of the bump array, committed for the sign-off run; the
+# grid is drawn with the floorplan and stays as it is from there on
+$(POWER_SOURCES): $(BUILD)/floorplan/imr.def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $< $@
 
-power-sources: signoff/imr.power.toml
+power-sources: $(POWER_SOURCES)
 
 clock_report = $(PYTHON) scripts/clock_report $(BUILD)/final/imr.v $(BUILD)/final/imr.spef > $(BUILD)/final/clocks.rpt; \
   status=$$?; cat $(BUILD)/final/clocks.rpt; exit $$status
@@ -197,7 +198,7 @@ clock-report: $(BUILD)/final/imr.def
 	$(clock_report)
 
 # sign-off of the routed block
-signoff-base: $(BUILD)/final/imr.def signoff/imr.power.toml
+signoff-base: $(BUILD)/final/imr.def $(POWER_SOURCES)
 	$(clock_report)
 	mkdir -p $(BUILD)/signoff
 	$(call kept,$(SIGNOFF) run signoff/$(LEVEL).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(LEVEL),$(BUILD)/signoff/$(LEVEL).txt)

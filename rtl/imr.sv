@@ -1,5 +1,11 @@
+// The requantizer's width: 4 coefficients a cycle, or 8 for the eight-lane
+// derivative, whose design file defines IMR_RQ_LANES.
+`ifndef IMR_RQ_LANES
+`define IMR_RQ_LANES 4
+`endif
+
 module imr #(
-  parameter int RQ_LANES = 4
+  parameter int RQ_LANES = `IMR_RQ_LANES
 ) (
   // core clock, reset and test
   input  logic         clk,

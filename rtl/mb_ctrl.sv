@@ -130,6 +130,7 @@ module mb_ctrl #(
 
   localparam int G     = 16 / RQ_LANES;
   localparam int LW    = RQ_LANES * 16;
+  localparam int GW    = $clog2(G);
   localparam int LOOP  = 20 + G;
 
   // luma loop cycles
@@ -683,7 +684,9 @@ module mb_ctrl #(
 
   assign dq_clear   = 1'b0;
   assign dq_grp_idx = dq_grp;
-  assign dq_lvl     = dq_luma ? rq_grp_lvl : rq_levels[LW*dq_grp +: LW];
+  // dq_grp counts on past G - 1 in the cycles between groups, so the read of
+  // rq_levels takes only the bits that number a group
+  assign dq_lvl     = dq_luma ? rq_grp_lvl : rq_levels[LW*dq_grp[GW-1:0] +: LW];
 
   // inverse transforms
   always_ff @(posedge gclk) begin
