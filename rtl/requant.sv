@@ -83,6 +83,14 @@ module requant #(
     end
   endfunction
 
+  function automatic logic [4:0] product_length(input logic [27:0] value);
+    product_length = 5'd0;
+    for (int b = 0; b < 28; b++) begin
+      if (value[b])
+        product_length = 5'(b + 1);
+    end
+  endfunction
+
   function automatic logic [19:0] majority(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
     logic [20:0] carries;
     carries = (a & b) | (a & c) | (b & c);
@@ -195,12 +203,48 @@ module requant #(
     end
 
     if (GROUPS == 2) begin : g_two
+      localparam bit DC_PRODUCT = (i > 0) && (i < 4);
+      logic        ahead;
+      logic [15:0] any_coef;
+      logic [13:0] any_mf;
+      logic [27:0] any_product;
+      logic [27:0] dc_product;
+      logic        dc_start;
+
       always_ff @(posedge gclk) begin
         if (rq_start) begin
           next_coef <= rq_coef[16*zigzag(LANES+i) +: 16];
           next_mf <= mf_value(start_qp_rem, scale_class(zigzag(LANES+i)));
         end
       end
+
+      // the operands are chosen by the local group count, and the kind is
+      // applied after the product, so neither rq_start nor rq_kind reaches
+      // the multiplier
+      assign ahead = (issue_count != 2'd0);
+      assign any_coef = ahead ? next_coef : rq_coef[16*zigzag(i) +: 16];
+      assign any_mf = ahead ? next_mf : mf_value(start_qp_rem, scale_class(zigzag(i)));
+      assign any_product = 14'(any_coef[13:0] ^ {14{any_coef[15]}}) * any_mf + (any_coef[15] ? 28'(any_mf) : 28'd0);
+
+      // chroma dc lanes that differ from the scan order or the scale class
+      if (DC_PRODUCT) begin : g_dc
+        logic [15:0] dc_coef;
+        logic [13:0] dc_mf;
+
+        assign dc_coef = rq_coef[16*i +: 16];
+        assign dc_mf = mf_value(start_qp_rem, 2'd0);
+        assign dc_product = 14'(dc_coef[13:0] ^ {14{dc_coef[15]}}) * dc_mf + (dc_coef[15] ? 28'(dc_mf) : 28'd0);
+        assign dc_start = rq_start & (rq_kind == KIND_DC);
+      end else begin : g_scan
+        assign dc_product = any_product;
+        assign dc_start = 1'b0;
+      end
+
+      assign coef = dc_start ? rq_coef[16*i +: 16] : any_coef;
+      assign active = rq_start ? start_active : (unit_kind != KIND_DC);
+      assign s1_negative[i] = active & coef[15];
+      assign s1_active[i] = active;
+      assign s1_product[i] = !active ? 28'd0 : dc_start ? dc_product : any_product;
     end else begin : g_four
       logic [15:0] later_coef [2];
 
@@ -218,17 +262,17 @@ module requant #(
           next_mf <= unit_mf[scale_class(zigzag(3*LANES+i))];
         end
       end
+
+      assign coef = rq_start ? start_coef : next_coef;
+      assign mf = rq_start ? mf_value(start_qp_rem, (rq_kind == KIND_DC) ? 2'd0 : scale_class(zigzag(i))) : next_mf;
+      assign active = rq_start ? start_active : (unit_kind != KIND_DC);
+
+      // |w| * MF as (~w) * MF + MF for negative w, so no negation precedes the product
+      assign magnitude = active ? (coef[13:0] ^ {14{coef[15]}}) : 14'd0;
+      assign s1_negative[i] = active & coef[15];
+      assign s1_active[i] = active;
+      assign s1_product[i] = magnitude * mf + (s1_negative[i] ? 28'(mf) : 28'd0);
     end
-
-    assign coef = rq_start ? start_coef : next_coef;
-    assign mf = rq_start ? mf_value(start_qp_rem, (rq_kind == KIND_DC) ? 2'd0 : scale_class(zigzag(i))) : next_mf;
-    assign active = rq_start ? start_active : (unit_kind != KIND_DC);
-
-    // |w| * MF as (~w) * MF + MF for negative w, so no negation precedes the product
-    assign magnitude = active ? (coef[13:0] ^ {14{coef[15]}}) : 14'd0;
-    assign s1_negative[i] = active & coef[15];
-    assign s1_active[i] = active;
-    assign s1_product[i] = magnitude * mf + (s1_negative[i] ? 28'(mf) : 28'd0);
   end
 
   logic        s2_valid;
@@ -294,7 +338,16 @@ module requant #(
     assign s2_lo[i] = scaled[19:7];
     assign e = scaled[6:0];
     assign s2_ez[i] = (scaled[19:12] != 8'd0) ? 12'd4095 : scaled[11:0];
-    assign length = bit_length(s2_lo[i]);
+    // at eight lanes the length of lo is that of the product less the shift,
+    // so the rate's multiplier does not wait for the shifter
+    if (LANES == 8) begin : g_length
+      logic [5:0] excess;
+
+      assign excess = 6'(product_length(s2_product[i])) - 6'(5'd15 + 5'(s2_shift));
+      assign length = excess[5] ? 4'd0 : excess[3:0];
+    end else begin : g_lo_length
+      assign length = bit_length(s2_lo[i]);
+    end
     assign s2_lo_nonzero[i] = (s2_lo[i] != 13'd0);
     assign s2_lo_pow[i] = &(~s2_lo[i][12:1] | s2_lo[i][11:0]);
     assign s2_rate_len[i] = s2_lambda * length;
@@ -483,8 +536,26 @@ module requant #(
 
   always_comb begin
     s3_skip_cost = 27'd0;
-    for (int i = 0; i < LANES; i++)
+    for (int i = 0; i < 4; i++)
       s3_skip_cost = s3_skip_cost + 27'(24'(s3_ez[i]) * 24'(s3_ez[i]));
+  end
+
+  // at eight lanes the skip cost is summed as two halves of four lanes, which
+  // stage 4 subtracts one after the other
+  if (LANES == 8) begin : g_skip_upper
+    logic [25:0] upper_cost;
+    logic [25:0] s4_skip_upper;
+
+    always_comb begin
+      upper_cost = 26'd0;
+      for (int i = 4; i < 8; i++)
+        upper_cost = upper_cost + 26'(24'(s3_ez[i]) * 24'(s3_ez[i]));
+    end
+
+    always_ff @(posedge gclk) begin
+      if (s3_valid)
+        s4_skip_upper <= upper_cost;
+    end
   end
 
   logic        s4_valid;
@@ -555,7 +626,11 @@ module requant #(
   // the margin is coding cost minus skip cost, so a negative sum codes the unit
   assign context_in = (s4_group == 2'd0) ? 2'd0 : context_q;
   assign margin_in = (s4_group == 2'd0) ? -30'(s4_lambda_skip) : margin_q;
-  assign margin_next = margin_in + 30'(s4_group_sum[context_in]) + 30'(s4_group_carry[context_in]) - 30'(s4_skip_cost);
+  if (LANES == 8) begin : g_margin_eight
+    assign margin_next = margin_in + 30'(s4_group_sum[context_in]) + 30'(s4_group_carry[context_in]) - 30'(s4_skip_cost) - 30'(g_skip_upper.s4_skip_upper);
+  end else begin : g_margin_four
+    assign margin_next = margin_in + 30'(s4_group_sum[context_in]) + 30'(s4_group_carry[context_in]) - 30'(s4_skip_cost);
+  end
   assign context_next = s4_context_out[context_in];
   assign round_up = s4_round_up[context_in];
   assign last = (s4_group == 2'(GROUPS - 1));
