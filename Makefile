@@ -222,11 +222,12 @@ drc-review: $(BUILD)/final/imr.def $(BUILD)/eco/final/imr.def $(POWER_SOURCES) s
 test:
 	$(PYTHON) -m pytest -q tests
 
-# unit benches
+# unit benches, and the index checks at both requantizer widths
 units:
 	BUILD_DIR=$(BUILD)/unit_pix tests/unit/run_pix.sh
 	PERIPH_WORK=$(abspath $(BUILD))/periph tests/unit/run_periph.sh
-	BUILD_DIR=$(BUILD)/unit_ctrl tests/unit/run_ctrl.sh
+	BUILD_DIR=$(BUILD)/unit_ctrl LANES=4 tests/unit/run_ctrl.sh
+	BUILD_DIR=$(BUILD)/unit_ctrl_rq8 DESIGN=designs/imr_rq8.json LANES=8 tests/unit/run_ctrl.sh
 	$(MAKE) -C tests/unit all BUILD=$(abspath $(BUILD))/unit_requant
 
 # sign-off of the function: locked targets, design, testbench, coverage and mutants

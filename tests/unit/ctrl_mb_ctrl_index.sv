@@ -75,7 +75,8 @@ module ctrl_mb_ctrl_index #(
     in_range("dc_res[dcp_comp[D_RES]]", res_comp, 1, RES_WORDS);
   end
 
-  final $display("index checks: mb_ctrl %0d, %0d with an unknown index, the last at %0.3f ns", checks, unknown, last_unknown);
+  final $display("index checks: mb_ctrl %0d at %0d lanes, %0d with an unknown index, the last at %0.3f ns",
+                 checks, LANE_BITS / 16, unknown, last_unknown);
 
 endmodule
 
