@@ -38,7 +38,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth spares floorplan place equiv early test units function layout-check ci checks reports signoff signoff-base release release-grade release-views record drc-review picture-spares clean FORCE
+.PHONY: all synth spares floorplan place equiv early test units function compare-rq8 layout-check ci checks reports signoff signoff-base release release-grade release-views record drc-review picture-spares clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -233,6 +233,11 @@ units:
 # sign-off of the function: locked targets, design, testbench, coverage and mutants
 function:
 	$(SIGNOFF) run signoff/imr.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
+
+# outputs of the eight-lane derivative against its own pre-restructuring commit
+compare-rq8:
+	scripts/compare_rtl --design designs/imr_rq8.json --lanes 8 \
+	  --reference-file tests/compare/reference_commit_rq8 --work $(BUILD)/compare_rq8
 
 # continuous integration: each step in turn, stopping at the first failure
 # The equivalence checker leaves part of the 1 GHz netlist undecided against

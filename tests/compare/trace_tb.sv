@@ -229,8 +229,14 @@ module trace_tb;
 
   // ports are sampled mid-cycle, when every output has settled
   always @(negedge clk) begin
-    $fwrite(trace_file, "%0d %b %b %b %b %b %h %b %b %h %b %b %h\n", cycle, src_ready, iedge_ready,
-            lvl_valid, lvl_first, lvl_last, lvl_data, rec_valid, rec_last, rec_data, hreadyout, hresp, hrdata);
+    $fwrite(trace_file, "%0d %b %b %b %b %b %h %b %b %h %b %b %h %h\n", cycle, src_ready, iedge_ready,
+            lvl_valid, lvl_first, lvl_last, lvl_data, rec_valid, rec_last, rec_data, hreadyout, hresp, hrdata,
+            scan_out);
   end
+
+  // the requantizer's width as elaborated, for a compare at a stated width
+`ifdef TRACE_LANES
+  initial $display("TRACE LANES %0d", dut.RQ_LANES);
+`endif
 
 endmodule
