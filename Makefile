@@ -226,6 +226,7 @@ test:
 units:
 	BUILD_DIR=$(BUILD)/unit_pix tests/unit/run_pix.sh
 	PERIPH_WORK=$(abspath $(BUILD))/periph tests/unit/run_periph.sh
+	HOLD_WORK=$(abspath $(BUILD))/unit_hold tests/unit/run_hold.sh
 	BUILD_DIR=$(BUILD)/unit_ctrl LANES=4 tests/unit/run_ctrl.sh
 	BUILD_DIR=$(BUILD)/unit_ctrl_rq8 DESIGN=designs/imr_rq8.json LANES=8 tests/unit/run_ctrl.sh
 	$(MAKE) -C tests/unit all BUILD=$(abspath $(BUILD))/unit_requant
