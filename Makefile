@@ -38,7 +38,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth spares floorplan place equiv early test units function compare-rq8 layout-check ci checks reports signoff signoff-base release release-grade release-views record drc-review picture-spares clean FORCE
+.PHONY: all synth spares floorplan place equiv early test units function bench-rq8 compare-rq8 layout-check ci checks reports signoff signoff-base release release-grade release-views record drc-review picture-spares clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -235,6 +235,10 @@ units:
 function:
 	$(SIGNOFF) run signoff/imr.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
 
+# the eight-lane derivative's design file and testbench runs
+bench-rq8:
+	$(SIGNOFF) run signoff/imr_rq8.toml --only design,bench -j 4 --out $(BUILD)/signoff/ci_rq8
+
 # outputs of the eight-lane derivative against its own pre-restructuring commit
 compare-rq8:
 	scripts/compare_rtl --design designs/imr_rq8.json --lanes 8 \
@@ -244,7 +248,7 @@ compare-rq8:
 # The equivalence checker leaves part of the 1 GHz netlist undecided against
 # the RTL (run 19), so that grade's placed netlist is proved against its own
 # synthesized netlist instead.
-CI_STEPS := test units function place equiv early layout-check \
+CI_STEPS := test units function bench-rq8 place equiv early layout-check \
   place-1ghz netlist-equiv-1ghz early-1ghz layout-check-1ghz
 
 # a step of the 1 GHz grade, in its own build folder
