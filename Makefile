@@ -18,12 +18,16 @@ LEVEL := imr_rq8
 export IMR_CLK_PERIOD := 1176
 RTL_DEFINES := IMR_RQ_LANES=8
 SPARE_POOL := flow/spare_pool_rq8.tsv
+DESIGN_FILE := designs/imr_rq8.json
+COMPARE_OPTIONS := --design designs/imr_rq8.json --lanes 8 --reference-file tests/compare/reference_commit_rq8
 POWER_SOURCES := signoff/imr_rq8.power.toml
 else
 $(error GRADE is 850mhz, 1ghz or rq8, not $(GRADE))
 endif
 RTL_DEFINES ?=
 SPARE_POOL ?= flow/spare_pool.tsv
+DESIGN_FILE ?= design.json
+COMPARE_OPTIONS ?=
 POWER_SOURCES ?= signoff/imr.power.toml
 export IMR_GRADE := $(GRADE)
 ECO_LEVEL := $(LEVEL)_eco
@@ -144,11 +148,11 @@ checks: $(BUILD)/final/imr.def
 	mkdir -p $(CHECKS)
 	$(call kept,scripts/scan_shift $(BUILD)/final/imr.v $(CHAIN_REPORT) --work $(CHECKS)/scan_shift && \
 	  scripts/reset_xcheck $(BUILD)/final/imr.v --work $(CHECKS)/reset_netlist && \
-	  scripts/reset_xcheck --rtl --work $(CHECKS)/reset_rtl && \
+	  scripts/reset_xcheck --rtl --design $(DESIGN_FILE) --work $(CHECKS)/reset_rtl && \
 	  scripts/slvt_share $(BUILD)/final/imr.def && \
 	  $(PYTHON) scripts/memory_hold.py $(BUILD)/signoff/$(LEVEL) && \
 	  $(PYTHON) scripts/check_layout.py $(BUILD)/final/imr.def --config flow/config.mk --chains $(CHAIN_REPORT) && \
-	  scripts/compare_rtl --work $(CHECKS)/compare,$(CHECKS)/checks.txt)
+	  scripts/compare_rtl $(COMPARE_OPTIONS) --work $(CHECKS)/compare,$(CHECKS)/checks.txt)
 
 # short excerpts of the last sign-off runs and checks for runs/reports, with
 # the build's and the checkout's paths made relative

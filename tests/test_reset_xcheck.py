@@ -56,3 +56,28 @@ def test_time_out_fails(tmp_path):
     result = run_case("good", tmp_path, "--cycles", "100000000", "--timeout", "1")
     assert result.returncode == 1, result.stdout
     assert "ran past 1 s" in result.stdout
+
+
+def load_script():
+    import importlib.machinery
+    import importlib.util
+    loader = importlib.machinery.SourceFileLoader("reset_xcheck", XCHECK)
+    spec = importlib.util.spec_from_loader("reset_xcheck", loader)
+    module = importlib.util.module_from_spec(spec)
+    loader.exec_module(module)
+    return module
+
+
+def test_rtl_takes_the_design_files_defines():
+    script = load_script()
+    assert "+define+IMR_RQ_LANES=8" in script.rtl_sources("designs/imr_rq8.json")
+    assert not [word for word in script.rtl_sources("design.json") if word.startswith("+define+")]
+
+
+def test_malformed_define_fails(tmp_path):
+    design = tmp_path / "design.json"
+    design.write_text('{"files": ["rtl/imr.sv"], "defines": ["IMR_RQ_LANES = 8"]}')
+    result = subprocess.run([sys.executable, XCHECK, "--rtl", "--design", str(design), "--work", str(tmp_path / "sim")],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
+    assert "not a NAME or NAME=VALUE word" in result.stderr
