@@ -325,44 +325,71 @@ Requantizer at eight lanes
 Every latency of the microarchitecture stays as it is, so the 22-cycle loop
 has no cycle to spare and the requantizer must do eight products and eight
 rate-distortion decisions in each cycle of the 1,176 ps period. On the first
-eight-lane synthesis the worst path before repair runs from the sequencer's
-start into the products (``u_requant.s2_product``) and misses by 185.5 ps,
-against 156.1 ps for four lanes. The requantizer is restructured for eight
-lanes without a register in the loop's chain. Selections that a group's stage
-makes from the unit's kind, QP and lambda are made a cycle earlier from
-registered values, as a digit recurrence prepares its selection ahead of
-the step that uses it (The Design and Implementation of the Algorithm and
-Architecture of the Carry-Free Divider, section 3), and sums carried from
-group to group are held in carry-save form and resolved once (A Low Power
-Multiplier with Modified Carry Save Array, section 2.3). The four-lane structure
-is kept, so the released netlists do not change, and the eight-lane outputs
-must be equal cycle for cycle to those of the RTL before the restructuring.
+eight-lane synthesis the worst path before repair ran from the sequencer's
+start and the unit's kind, through the per-lane choice of coefficient and
+multiplier, into the products (``u_requant.s2_product``), and missed by
+185.5 ps against 156.1 ps for four lanes. The eight-lane build of the
+requantizer is restructured without a register in the loop's chain, and its
+four-lane text elaborates as before, so the released netlists do not change.
+
+=============================  ================================================
+Path at eight lanes            Change
+=============================  ================================================
+start and kind to the          Each lane forms its product from the operands
+products                       that the requantizer's own group count selects,
+                               and the unit's kind and the start choose among
+                               finished products afterwards. Chroma DC lanes 1
+                               to 3, whose coefficient and scale class differ
+                               from the scan order, have a product of their
+                               own. Values are thus prepared for every case and
+                               the late selection picks one, as the carry-free
+                               divider looks up a result for each carry and
+                               selects it once the carry is known (The Design
+                               and Implementation of the Algorithm and
+                               Architecture of the Carry-Free Divider,
+                               section 3).
+shift to the rate multiplier   The bit length of the scaled level is taken from
+                               the product's bit length less the shift, beside
+                               the shifter instead of after it.
+skip cost over eight lanes     The sum of squares is kept as two sums of four
+                               lanes, which stage 4 takes off one after the
+                               other, so that it is resolved once in the stage
+                               that uses it (A Low Power Multiplier with
+                               Modified Carry Save Array, section 2.3).
+=============================  ================================================
+
+The eight-lane outputs must be equal cycle for cycle to those of the RTL
+before the restructuring (``make compare-rq8``).
 
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-The first eight-lane synthesis, before the restructuring, gives 67,621 cells,
+The first eight-lane synthesis, before the restructuring, gave 67,621 cells,
 9,778 of them flip-flops, and 8,858 um\ :sup:`2` of standard cells beside the
 9,292 um\ :sup:`2` of macros (the first size run gave 68,110 cells). The
-limit of 136,000 cells leaves room for the restructuring. The outline follows
-the base's rule from the count at the RTL freeze, and is measured by the
+restructured requantizer adds about 500 cells and 90 flip-flops. The
+derivative's RTL is frozen at the first synthesis of the restructured RTL
+(run 28), which gives 68,135 cells, 9,868 of them flip-flops, and
+8,944 um\ :sup:`2` of standard cells, far under the limit of 136,000 cells.
+The outline follows the base's rule from that count, and is measured by the
 project's layout check (54% utilization of the core, within 3 points).
 
 ======================================================  ===================
 Item                                                    Area (um\ :sup:`2`)
 ======================================================  ===================
-Standard cells at synthesis                             8,858
-Scan flops (0.0729 each)                                713
-Clock tree, buffering and repair (15% on the above)     1,436
+Standard cells at synthesis                             8,944
+Scan flops (0.0729 each)                                719
+Clock tree, buffering and repair (15% on the above)     1,449
 Macros                                                  9,292
-Total                                                   20,298
-Core at 54%                                             37,589
+Total                                                   20,404
+Core at 54%                                             37,786
 ======================================================  ===================
 
-That gives a die of 244.512 x 163.08 um and a core of 237.6 x 158.76 um
-(37,722 um\ :sup:`2`), 10% more than the base's. At sign-off the base's
+That gives a die of 245.376 x 163.62 um (40,148 um\ :sup:`2`, held by the
+goal ``die_area_um2``) and a core of 238.464 x 159.3 um
+(37,987 um\ :sup:`2`), 11% more than the base's. At sign-off the base's
 standard cells come to 1.21 times their synthesized area, which puts the
-derivative's at about 10,700 um\ :sup:`2`.
+derivative's at about 10,800 um\ :sup:`2`.
 
 The floorplan is computed by the base's rules from the derivative's outline,
 so each macro keeps its place in the data flow and each channel its width,
@@ -374,16 +401,16 @@ Macro                        Count        Position (um)                 Orient
 ===========================  ===========  ============================  ======
 source buffers               2            (3.456, 38.88),               MY, R0
                                           (40.176, 38.88)
-levels buffers               2            (207.792, 2.16),              R0
-                                          (207.792, 49.68)
-reconstruction FIFOs         2            (211.68, 125.28),             MY, R0
-                                          (232.392, 125.28)
-line SRAMs                   4            x = 96.768, 125.712,          MY, R0
-                                          146.448, 175.392; y = 118.8
+levels buffers               2            (208.656, 2.16),              R0
+                                          (208.656, 49.68)
+reconstruction FIFOs         2            (212.544, 127.44),            MY, R0
+                                          (233.256, 127.44)
+line SRAMs                   4            x = 97.632, 126.576,          MY, R0
+                                          147.312, 176.256; y = 118.8
 ===========================  ===========  ============================  ======
 
 The 14 x 14 um keep-out is centred 40% across from the west edge and at
-mid-height, from (90.72, 74.52) to (104.72, 88.52), between the source
+mid-height, from (91.152, 74.79) to (105.152, 88.79), between the source
 buffers and the line SRAMs. It holds no cells and no M1 to M4 routing.
 
 =========  ===============  =====  ============================================
@@ -391,24 +418,23 @@ Edge       Span (um)        Layer  Pins
 =========  ===============  =====  ============================================
 west       38.88 - 122.88   M4     source link
 north      3.456 - 56.896   M5     AHB-Lite
-north      96.768 - 192.11  M5     inter edges
+north      97.632 - 192.98  M5     inter edges
 east       2.16 - 96.48     M4     levels link
-east       96.48 - 160.92   M4     reconstruction link
-south      56.896 - 207.79  M5     ``clk`` at 132.348, resets, test and scan
+east       96.48 - 161.46   M4     reconstruction link
+south      56.896 - 208.66  M5     ``clk`` at 132.78, resets, test and scan
 =========  ===============  =====  ============================================
 
 Signals are routed on M1 to M7. The grid keeps the base's layers, widths and
-via arrays. Its M8 pitch is rebuilt for the outline: the core's 158.76 um
-height takes 30 pitches of 5.292 um, so the horizontal mesh ends half a pitch
-from the core's edge at the top as at the bottom, and the 237.6 um width takes
-44 of the M9 mesh's 5.4 um. Every 16 um bump pad over the core still covers
-at least two straps of its rail, while the pad columns beyond the east and
-west edges of the core feed nothing, as in the base. The base's drop was
-1.45% at 56.35 mW over 34,227 um\ :sup:`2` of core, set by the register
-files in the north-east corner. The derivative's power density is estimated
-at about a tenth more, and its register files are as far from a VSS feed as
-the base's, which leaves the drop inside the 2% limit. The sign-off's drop
-analysis on the derivative's layout decides it.
+via arrays. Its M8 pitch is rebuilt for the outline: the core's 159.3 um
+height takes 30 pitches of 5.31 um, so the horizontal mesh ends half a pitch
+from the core's edge at the top as at the bottom. Every 16 um bump pad over
+the core still covers at least two straps of its rail, while the pad columns
+beyond the east and west edges of the core feed nothing, as in the base. The
+base's drop was 1.45% at 56.35 mW over 34,227 um\ :sup:`2` of core, set by
+the register files in the north-east corner. The derivative's power density
+is estimated at about a tenth more, and its register files are as far from a
+VSS feed as the base's, which leaves the drop inside the 2% limit. The
+sign-off's drop analysis on the derivative's layout decides it.
 
 Spares and the change at eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,11 +446,33 @@ are two (``dq_grp`` 0 and 1), lane ``i`` of group ``g`` holds scan position
 flag is changed in cycle 17, so the change adds no cycle and the loop stays at
 22. Its cones read eight lanes of group levels instead of four.
 
-The derivative's pool is sized from its own remapped change, by the base's
-rule: three times the need of each type, twice for the change and once as a
-reserve, with the base's XOR, XNOR, buffer, hold-buffer and scan-flop
-additions. It is placed as in the base, denser on the registers that the
-change reads and writes. The ECO revision must use spares only, keep at least
+The derivative's pool (``flow/spare_pool_rq8.tsv``) is sized from its own
+remapped change at the RTL freeze, by the base's rule: three times the need
+of each type, twice for the change and once as a reserve, with the base's
+XOR, XNOR, buffer and hold-buffer additions. The remap takes 243 cells of the
+cones to 549 spare cells, 153 of them inverters beside the registers read.
+The ECO's remap stage stops when a type of the pool holds less than three
+times its need (``scripts/spare_pool.py``).
+
+=========  ================  ======  =====
+Type       Cell              Needed  Pool
+=========  ================  ======  =====
+inv        ``INVx1``         196     588
+nand2      ``NAND2x1``       167     501
+nor2       ``NOR2x1``        143     429
+aoi21      ``AOI21x1``       11      33
+oai21      ``OAI21x1``       27      81
+aoi22      ``AOI22x1``       1       3
+oai22      ``OAI22x1``       4       12
+xor2       ``XOR2x1``        0       8
+xnor2      ``XNOR2x1``       0       8
+buf        ``BUFx2``         0       24
+hold       ``HB1xp67``       0       48
+flop       ``SDFHx1``        2       6
+=========  ================  ======  =====
+
+The pool is placed as in the base, denser on the registers that the change
+reads and writes. The ECO revision must use spares only, keep at least
 +20 ps of setup in its views, and leave ``base_layers``, ``clock_tree``,
 ``pins``, ``pin_order`` and ``outline`` unchanged with the grid's layers above
 M7.

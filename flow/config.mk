@@ -28,8 +28,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # floorplan: each outline is floorplan.py's size for the build's synthesized
 # netlist at its RTL freeze
 ifeq ($(IMR_GRADE),rq8)
-export DIE_AREA = 0 0 244.512 163.08
-export PDN_M8_PITCH = 5.292
+export DIE_AREA = 0 0 245.376 163.62
+export PDN_M8_PITCH = 5.31
 else
 export DIE_AREA = 0 0 233.28 155.52
 export PDN_M8_PITCH = 5.4

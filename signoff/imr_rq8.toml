@@ -109,3 +109,8 @@ reason = "tool: as for mode_mapper, the writes to luma_row_next, luma_col_next a
 module = "mb_ctrl"
 reason = "tool: as for mode_mapper, the write modes[4*blk +: 4] comes back as a read of a 4-bit value at a negative base, which the bench's simulator evaluates as if the base were 0. The modes of blocks 1 to 15 are stored as zero, so the copy without a mutant fails the workload run (runs/08-mutant-flow.rst). The planted faults of signoff/imr.faults.toml and the index checks of make units stand in"
 
+
+# outline at the eight-lane RTL freeze: 3:2 die at 54% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 40149

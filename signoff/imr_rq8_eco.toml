@@ -129,3 +129,8 @@ max = 0
 figure = "eco_cells_moved"
 value = "cells_moved"
 max = 0
+
+# outline at the eight-lane RTL freeze, shared with the base revision
+[[goal]]
+figure = "die_area_um2"
+max = 40149
