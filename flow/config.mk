@@ -30,6 +30,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ifeq ($(IMR_GRADE),rq8)
 export DIE_AREA = 0 0 245.376 163.62
 export PDN_M8_PITCH = 5.31
+# the slew repair sized hold cells at the levels buffers' inputs up to plain
+# buffers (run 29), so the mend keeps them from it
+export MEND_KEEP_HOLD_CELLS = 1
 else
 export DIE_AREA = 0 0 233.28 155.52
 export PDN_M8_PITCH = 5.4

@@ -130,7 +130,26 @@ if {$hold_before < $margin || $memory_before < $memory_margin || $electrical_bef
   }
 
   # a hold cell that the repair put on a long wire
+  # The slew repair can size such a hold cell up to a plain buffer, which at
+  # eight lanes took 11 ps off a levels buffer input. Where MEND_KEEP_HOLD_CELLS
+  # is set, the new hold cells are dont_touch for it, so that their wires are
+  # buffered instead.
+  set kept {}
+  if {[info exists ::env(MEND_KEEP_HOLD_CELLS)] && $::env(MEND_KEEP_HOLD_CELLS)} {
+    foreach inst [$block getInsts] {
+      if {![dict exists $cells_before [$inst getName]] && [[$inst getMaster] getName] in $::env(HOLD_BUFFER_CELLS)} {
+        lappend kept [get_cells [$inst getName]]
+      }
+    }
+    if {[llength $kept] > 0} {
+      set_dont_touch $kept
+    }
+    puts "mend: [llength $kept] new hold cells kept from the slew repair"
+  }
   repair_design -verbose
+  if {[llength $kept] > 0} {
+    unset_dont_touch $kept
+  }
   foreach inst $locked {
     if {[dict exists $cells_before [$inst getName]] &&
         [lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {

@@ -33,7 +33,7 @@ $(BUILD)/route/drc.rpt: $(BUILD)/route/inputs.sha256
 route: $(BUILD)/route/drc.rpt
 
 # hold mended on the extracted wires, where an endpoint still misses
-MEND_INPUTS := $(BUILD)/route/drc.rpt $(ORFS_RESULTS)/5_route.odb flow/hold_mend.tcl flow/backend.mk tools/flow.mk
+MEND_INPUTS := $(BUILD)/route/drc.rpt $(ORFS_RESULTS)/5_route.odb flow/hold_mend.tcl flow/config.mk flow/backend.mk tools/flow.mk
 
 $(BUILD)/mend/inputs.sha256: $(BUILD)/route/drc.rpt FORCE
 	$(call inputs_changed,$@,$(MEND_INPUTS))
