@@ -996,6 +996,62 @@ def read_counterexample(path, inputs):
     return values
 
 
+def sweep_groups(graph, pending, literals, work, abc, deadline, log, size, limit, jobs, point_limit):
+    """Prove groups of points with ABC's &cec on their miter, several at once.
+    A group that it does not prove within its limit is tried again point by
+    point, each with a limit of its own, since a few points of two differently
+    built multipliers can hold up a whole group for minutes and take far less
+    alone. Returns the points proved and those left to run_abc, which finds
+    counterexamples."""
+    from concurrent.futures import ThreadPoolExecutor
+
+    def attempt(index, group, allowed):
+        miter = os.path.join(work, f"group{index}.aig")
+        graph.write_aiger(miter, [literals[point] for point in group])
+        remaining = min(allowed, deadline - time.monotonic())
+        if remaining <= 0:
+            return index, group, "no time", 0.0
+        started = time.monotonic()
+        try:
+            result = subprocess.run([abc, "-c", f"&r {miter}; &cec -m"], capture_output=True, text=True,
+                                    timeout=remaining)
+            text = result.stdout + result.stderr
+        except subprocess.TimeoutExpired:
+            text = "stopped at its limit"
+        except OSError as error:
+            text = f"cannot run ABC: {error}"
+        os.remove(miter)
+        verdict = "proved" if re.search(r"^Networks are equivalent", text, flags=re.M) else text.strip()[-200:]
+        return index, group, verdict, time.monotonic() - started
+
+    proved = set()
+    left = []
+    ordered = sorted(pending)
+    queue = [(ordered[start:start + size], limit) for start in range(0, len(ordered), size)]
+    counter = 0
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        while queue and time.monotonic() < deadline:
+            batch, queue = queue, []
+            futures = []
+            for group, allowed in batch:
+                counter += 1
+                futures.append(pool.submit(attempt, counter, group, allowed))
+            for future in futures:
+                index, group, verdict, spent = future.result()
+                log.write(f"== group {index}: {len(group)} points, {spent:.1f} s, "
+                          f"{verdict.splitlines()[-1] if verdict else ''}\n")
+                if verdict == "proved":
+                    proved.update(group)
+                elif len(group) > 1:
+                    queue += [([point], point_limit) for point in group]
+                else:
+                    left += group
+            log.flush()
+    for group, _ in queue:
+        left += group
+    return proved, left
+
+
 def run_abc(graph, pending, literals, work, abc, deadline, log):
     """Decide the pending points. Returns (proved, differing, undecided, note)."""
     proved, differing = set(), set()
@@ -1073,6 +1129,13 @@ def main():
     parser.add_argument("-o", "--output", help="report of every compare point and of the cells left out")
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for ABC, over all its runs")
+    parser.add_argument("--group", type=int, default=250,
+                        help="points in a group that ABC's &cec takes first (0: none, all go to iprove)")
+    parser.add_argument("--group-timeout", type=float, default=30, help="seconds for one group before it is split")
+    parser.add_argument("--jobs", type=int, default=4, help="groups that run at once")
+    parser.add_argument("--point-timeout", type=float, default=120,
+                        help="seconds for one point of a group that was not proved")
+    parser.add_argument("--points", help="compare only the points whose names match this pattern, to study them")
     parser.add_argument("--rounds", type=int, default=8, help="random simulation rounds")
     parser.add_argument("--width", type=int, default=1024, help="patterns a simulation round")
     parser.add_argument("--work", help="folder that keeps the miters and ABC's log")
@@ -1185,6 +1248,9 @@ def main():
             elif point[0] != "PORT":
                 problems.append(("only-" + label, f"compare point {point_name(point)}"))
     shared = sorted(set(gold_points) & set(revised_points))
+    if args.points:
+        shared = [point for point in shared if fnmatch.fnmatchcase(point_name(point), args.points)]
+        print(f"netlist_equiv: {len(shared)} compare points match {args.points}")
     if not shared:
         problems.append(("no-points", "no compare point is left in both netlists"))
     literals = {point: graph.exclusive(gold_points[point], revised_points[point]) for point in shared}
@@ -1263,9 +1329,19 @@ def main():
     if pending:
         work = args.work or tempfile.mkdtemp(prefix="netlist_equiv.")
         os.makedirs(work, exist_ok=True)
+        deadline = time.monotonic() + args.timeout
         with open(os.path.join(work, "abc.log"), "w") as log:
-            proved, differing, undecided, note = run_abc(graph, pending, literals, work, args.abc,
-                                                         time.monotonic() + args.timeout, log)
+            swept = set()
+            if args.group > 0:
+                swept, pending = sweep_groups(graph, pending, literals, work, args.abc, deadline, log,
+                                              args.group, args.group_timeout, args.jobs, args.point_timeout)
+                print(f"netlist_equiv: {len(swept)} points proved by ABC in groups, {len(pending)} left "
+                      f"({time.monotonic() - started:.0f} s)")
+            proved, differing, undecided, note = set(), set(), set(), ""
+            if pending:
+                proved, differing, undecided, note = run_abc(graph, pending, literals, work, args.abc,
+                                                             deadline, log)
+            proved |= swept
         if not args.work:
             for name in os.listdir(work):
                 os.remove(os.path.join(work, name))

@@ -459,3 +459,108 @@ def test_map_naming_a_missing_register_fails(tmp_path):
     (tmp_path / "map.tsv").write_text("spare_dff_3 u_ctrl.scan_empty$_DFFE_PP_ extra\n")
     result = compare(tmp_path, gold, revised, "--map-file", str(tmp_path / "map.tsv"), liberty=liberty)
     assert result.returncode == 2 and "expected two names" in result.stderr
+
+
+# Products of two 6-bit inputs, built as two multipliers of other shape: the
+# rows of partial products added from the first down, or from the last up
+# with the carry written another way. A group that ABC's &cec does not prove
+# within its limit (here far too short) is split, and its points are proved
+# one at a time within a limit of their own.
+BITS = 6
+SPARE_INPUTS = 10
+
+
+class Multiplier(Writer):
+    def nand2(self, a, b):
+        y = self.wire()
+        self.cells.append(f"  NAND2xp5_ASAP7_75t_R c{len(self.cells)} (.A({a}), .B({b}), .Y({y}));")
+        return y
+
+    def or2(self, a, b):
+        return self.nand2(self.inv(a), self.inv(b))
+
+    def full_adder(self, a, b, c, other):
+        half = self.xor2(a, b)
+        total = self.xor2(half, c)
+        if other:
+            carry = self.or2(self.and2(a, b), self.and2(c, half))
+        else:
+            carry = self.nand2(self.nand2(a, b), self.nand2(c, half))
+        return total, carry
+
+    def add(self, x, y, other):
+        """x + y, each a list of bits from the least significant, None for 0"""
+        out, carry = [], None
+        for i in range(max(len(x), len(y)) + 1):
+            bits = [bit for bit in (x[i] if i < len(x) else None, y[i] if i < len(y) else None, carry)
+                    if bit is not None]
+            if not bits:
+                out.append(None)
+                carry = None
+            elif len(bits) == 1:
+                out.append(bits[0])
+                carry = None
+            elif len(bits) == 2:
+                out.append(self.xor2(bits[0], bits[1]))
+                carry = self.and2(bits[0], bits[1])
+            else:
+                total, carry = self.full_adder(*bits, other)
+                out.append(total)
+        return out
+
+    def product(self, other):
+        rows = [[None] * j + [self.and2(f"a{i}", f"b{j}") for i in range(BITS)] for j in range(BITS)]
+        if other:
+            rows.reverse()
+        total = rows[0]
+        for row in rows[1:]:
+            total = self.add(total, row, other)
+        return (total + [None] * (2 * BITS))[:2 * BITS]
+
+    def text(self, bits):
+        names = [f"a{i}" for i in range(BITS)] + [f"b{i}" for i in range(BITS)] + \
+                [f"c{i}" for i in range(SPARE_INPUTS)]
+        lines = [f"module top(clk, {', '.join(names)}, {', '.join(f'y{i}' for i in range(2 * BITS))});",
+                 "  input clk;"] + [f"  input {name};" for name in names]
+        lines += [f"  output y{i};" for i in range(2 * BITS)] + [f"  wire q{i};" for i in range(2 * BITS)]
+        lines += [f"  wire {name};" for name in self.wires] + self.cells
+        for i, bit in enumerate(bits):
+            lines += ["  DFFHQNx1_ASAP7_75t_R \\p[%d]$_DFF_P_  (.CLK(clk), .D(%s), .QN(q%d));" % (i, bit, i),
+                      f"  INVx1_ASAP7_75t_R out{i} (.A(q{i}), .Y(y{i}));"]
+        return "\n".join(lines + ["endmodule", ""])
+
+
+def multiplier(tmp_path, name, other, fault=False):
+    writer = Multiplier()
+    bits = writer.product(other)
+    if fault:
+        # differs only where all 22 inputs are 1, which random simulation misses
+        names = [f"a{i}" for i in range(BITS)] + [f"b{i}" for i in range(BITS)] + \
+                [f"c{i}" for i in range(SPARE_INPUTS)]
+        bits[3] = writer.xor2(bits[3], balanced(writer, names))
+    path = tmp_path / f"{name}.v"
+    path.write_text(writer.text([bit if bit is not None else "1'b0" for bit in bits]))
+    return str(path)
+
+
+def test_products_of_a_group_that_is_not_proved_are_proved_one_at_a_time(tmp_path):
+    gold = multiplier(tmp_path, "gold", False)
+    revised = multiplier(tmp_path, "revised", True)
+    result = compare(tmp_path, gold, revised, "--group-timeout", "0.001", "--point-timeout", "120")
+    assert result.returncode == 0, result.stdout + result.stderr
+    found = re.search(r"(\d+) points proved by ABC in groups, 0 left", result.stdout)
+    assert found and int(found.group(1)) >= 8, result.stdout
+    log = (tmp_path / "work" / "abc.log").read_text()
+    assert re.search(r"^== group 1: \d+ points, [\d.]+ s, stopped at its limit$", log, flags=re.M), log
+    assert re.search(r"^== group 2: 1 points, [\d.]+ s, proved$", log, flags=re.M), log
+    assert result.stdout.rstrip().endswith("PASS")
+
+
+def test_product_differing_on_one_pattern_is_left_by_the_groups_and_found(tmp_path):
+    gold = multiplier(tmp_path, "gold", False)
+    revised = multiplier(tmp_path, "revised", True, fault=True)
+    result = compare(tmp_path, gold, revised, "--group-timeout", "0.001", "--point-timeout", "120")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert re.search(r"points proved by ABC in groups, 1 left", result.stdout), result.stdout
+    assert "differs\tp[3]$_DFF_P_/next\tABC" in (tmp_path / "points.tsv").read_text()
+    assert result.stdout.rstrip().endswith("FAIL")
