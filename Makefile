@@ -42,7 +42,7 @@ RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(WRAPPERS) $(filter-out $(WRA
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all synth spares floorplan place equiv early test units function bench-rq8 compare-rq8 layout-check ci checks reports signoff signoff-base release release-grade release-views record drc-review picture-spares clean FORCE
+.PHONY: all synth spares floorplan place equiv early test units function bench-rq8 compare-rq8 layout-check ci ci-grades ci-1ghz ci-rq8 checks reports signoff signoff-base release release-first layouts-rest release-grade release-views record drc-review picture-spares clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes, whatever their dates.
@@ -175,22 +175,35 @@ SIGNOFF_OPTIONS ?=
 
 signoff: signoff-base checks eco-signoff
 
-# the release run: both revisions of both grades to GDS and signed off at the
-# release bars, with their figures compared with the record, then the
-# hand-off views of each, read back. The layouts of the two grades are built
-# side by side, and the views and own checks of a grade are made while its
-# ECO revision is signed off. One sign-off runs at a time.
+# the release run: both revisions of both grades and of the eight-lane
+# derivative to GDS and signed off at the release bars, with their figures
+# compared with the record, then the hand-off views of each, read back. The
+# 850 MHz grade's layouts come first and its sign-off starts as soon as they
+# are done, while the 1 GHz grade's layouts and then the derivative's are
+# built beside it; the views and own checks of a build are made while its ECO
+# revision is signed off. One sign-off runs at a time.
+# RELEASE_OPTIONS="--release --record" also renews runs/signoff.csv.
+RELEASE_OPTIONS ?= --release
+
 release:
-	$(MAKE) -j2 layouts-850mhz layouts-1ghz
-	$(MAKE) release-grade GRADE=850mhz
+	$(MAKE) -j2 release-first layouts-rest
 	$(MAKE) release-grade GRADE=1ghz
+	$(MAKE) release-grade GRADE=rq8
+
+release-first:
+	$(MAKE) layouts-850mhz
+	$(MAKE) release-grade GRADE=850mhz
+
+layouts-rest:
+	$(MAKE) layouts-1ghz
+	$(MAKE) layouts-rq8
 
 layouts-%:
 	$(MAKE) -j1 final eco-final GRADE=$*
 
 release-grade:
-	$(MAKE) -j1 signoff-base SIGNOFF_OPTIONS=--release
-	$(MAKE) -j3 checks eco-signoff release-views SIGNOFF_OPTIONS=--release
+	$(MAKE) -j1 signoff-base SIGNOFF_OPTIONS="$(RELEASE_OPTIONS)"
+	$(MAKE) -j3 checks eco-signoff release-views SIGNOFF_OPTIONS="$(RELEASE_OPTIONS)"
 	$(MAKE) -j1 worst-paths REVISION=eco
 	$(MAKE) -j1 port-hold REVISION=eco
 
@@ -202,10 +215,11 @@ release-views:
 	$(MAKE) -j1 views REVISION=eco
 	$(MAKE) -j1 views-check REVISION=eco
 
-# the record run: renews runs/signoff.csv for the four levels
+# the record run: renews runs/signoff.csv for the six levels
 record:
 	$(MAKE) signoff GRADE=850mhz SIGNOFF_OPTIONS=--record
 	$(MAKE) signoff GRADE=1ghz SIGNOFF_OPTIONS=--record
+	$(MAKE) signoff GRADE=rq8 SIGNOFF_OPTIONS=--record
 
 # the rule deck on two more draws of windows, on each revision, after the
 # whole sign-off, and the windows covered in all (384 on the die)
@@ -248,20 +262,25 @@ compare-rq8:
 	scripts/compare_rtl --design designs/imr_rq8.json --lanes 8 \
 	  --reference-file tests/compare/reference_commit_rq8 --work $(BUILD)/compare_rq8
 
-# continuous integration: each step in turn, stopping at the first failure
+# continuous integration: each step in turn, stopping at the first failure,
+# with the 1 GHz grade and the eight-lane derivative side by side at the end
 # The equivalence checker leaves part of the 1 GHz netlist undecided against
-# the RTL (run 19), so that grade's placed netlist is proved against its own
-# synthesized netlist instead.
+# the RTL (run 19), so that grade's placed netlist and the derivative's are
+# proved against their own synthesized netlists instead.
 CI_STEPS := test units function bench-rq8 place equiv early layout-check \
-  place-1ghz netlist-equiv-1ghz early-1ghz layout-check-1ghz
+  netlist-unchanged netlist-unchanged-1ghz ci-grades
+CI_1GHZ_STEPS := place-1ghz netlist-equiv-1ghz early-1ghz layout-check-1ghz
+CI_RQ8_STEPS := place-rq8 netlist-equiv-rq8 early-rq8 layout-check-rq8
 
-# a step of the 1 GHz grade, in its own build folder
+# a step of the 1 GHz grade or of the derivative, in its own build folder
 %-1ghz:
 	$(MAKE) --no-print-directory $* GRADE=1ghz
 
-ci:
-	@passed=0; \
-	for step in $(CI_STEPS); do \
+%-rq8:
+	$(MAKE) --no-print-directory $* GRADE=rq8
+
+run_steps = passed=0; \
+	for step in $(1); do \
 	  start=$$(date +%s); \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
@@ -274,6 +293,18 @@ ci:
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, 0 failed"
+
+ci:
+	@$(call run_steps,$(CI_STEPS))
+
+ci-grades:
+	$(MAKE) --no-print-directory -j2 ci-1ghz ci-rq8
+
+ci-1ghz:
+	@$(call run_steps,$(CI_1GHZ_STEPS))
+
+ci-rq8:
+	@$(call run_steps,$(CI_RQ8_STEPS))
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/spares $(BUILD)/floorplan $(BUILD)/place $(BUILD)/orfs $(BUILD)/equiv $(BUILD)/netlist_equiv
