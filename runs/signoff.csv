@@ -59,11 +59,26 @@ imr_eco,eco_cells_removed,0
 imr_eco,eco_cells_resized,0
 imr_eco,excepted_endpoints,11940
 imr_eco,exceptions,18
-imr_eco,hold_slack_ns,0.00735
+imr_eco,hold_slack_ns,0.007564
 imr_eco,max_delays_ns,13.676
 imr_eco,period_ns,1.176
-imr_eco,power_mw,56.3775
-imr_eco,setup_slack_ns,0.02781
+imr_eco,power_mw,56.3774
+imr_eco,setup_slack_ns,0.030042
 imr_eco,synth_cells,55552
 imr_eco,timed_endpoints,40574
-imr_eco,wire_length_um,422331
+imr_eco,wire_length_um,422318
+imr_rq8,bench_loop_cycles,22
+imr_rq8,bench_mb_cycles,360
+imr_rq8,cell_area_um2,10648.8
+imr_rq8,core_area_um2,37987.3
+imr_rq8,die_area_um2,40148.4
+imr_rq8,excepted_endpoints,11904
+imr_rq8,exceptions,18
+imr_rq8,hold_slack_ns,0.007747
+imr_rq8,max_delays_ns,13.676
+imr_rq8,period_ns,1.176
+imr_rq8,power_mw,57.1423
+imr_rq8,setup_slack_ns,0.027908
+imr_rq8,synth_cells,70157
+imr_rq8,timed_endpoints,42880
+imr_rq8,wire_length_um,497640
