@@ -173,7 +173,7 @@ reports: $(BUILD)/eco/final/spares.txt
 # renews runs/signoff.csv, which a release run then compares with.
 SIGNOFF_OPTIONS ?=
 
-signoff: signoff-base checks eco-signoff
+signoff: signoff-base checks eco-netlist eco-signoff
 
 # the release run: both revisions of both grades and of the eight-lane
 # derivative to GDS and signed off at the release bars, with their figures
@@ -203,7 +203,7 @@ layouts-%:
 
 release-grade:
 	$(MAKE) -j1 signoff-base SIGNOFF_OPTIONS="$(RELEASE_OPTIONS)"
-	$(MAKE) -j3 checks eco-signoff release-views SIGNOFF_OPTIONS="$(RELEASE_OPTIONS)"
+	$(MAKE) -j4 checks eco-netlist eco-signoff release-views SIGNOFF_OPTIONS="$(RELEASE_OPTIONS)"
 	$(MAKE) -j1 worst-paths REVISION=eco
 	$(MAKE) -j1 port-hold REVISION=eco
 
