@@ -21,6 +21,7 @@ SPARE_POOL := flow/spare_pool_rq8.tsv
 DESIGN_FILE := designs/imr_rq8.json
 COMPARE_OPTIONS := --design designs/imr_rq8.json --lanes 8 --reference-file tests/compare/reference_commit_rq8
 POWER_SOURCES := signoff/imr_rq8.power.toml
+DIE_WIDTH := 245.376
 else
 $(error GRADE is 850mhz, 1ghz or rq8, not $(GRADE))
 endif
@@ -29,6 +30,7 @@ SPARE_POOL ?= flow/spare_pool.tsv
 DESIGN_FILE ?= design.json
 COMPARE_OPTIONS ?=
 POWER_SOURCES ?= signoff/imr.power.toml
+DIE_WIDTH ?= 233.28
 export IMR_GRADE := $(GRADE)
 ECO_LEVEL := $(LEVEL)_eco
 
@@ -232,7 +234,7 @@ drc-review: $(BUILD)/final/imr.def $(BUILD)/eco/final/imr.def $(POWER_SOURCES) s
 	  $(SIGNOFF) run signoff/$(ECO_LEVEL).toml -D build=$(BUILD) --only drc --seed $$seed -j 4 --out $(BUILD)/signoff/drc/$(ECO_LEVEL)_seed$$seed || exit 1; \
 	done
 	for name in $(LEVEL) $(ECO_LEVEL); do \
-	  $(KLAYOUT_PYTHON) scripts/drc_windows.py 233.28 24 $(BUILD)/signoff/$$name/drc \
+	  $(KLAYOUT_PYTHON) scripts/drc_windows.py $(DIE_WIDTH) 24 $(BUILD)/signoff/$$name/drc \
 	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc/$${name}_seed$(seed)/drc) || exit 1; \
 	done
 
