@@ -63,7 +63,7 @@ module ctrl_mb_ctrl_index #(
     // chroma pipeline
     in_range("cost_acc[op_cand[S_COST]]", cost_cand, 1, COST_WORDS);
     in_range("dc_term[op_blk[S_COEF]]", term_blk, 1, TERM_WORDS);
-    in_range("rq_levels[LW*dq_grp +: LW]", LANE_BITS * dq_grp, LANE_BITS, LEVELS_BITS);
+    in_range("rq_levels[LW*dq_grp[GW-1:0] +: LW]", LANE_BITS * dq_grp, LANE_BITS, LEVELS_BITS);
     in_range("dc_res[op_blk[S_IX - 1][2]]", 32'(ix_blk[2]), 1, RES_WORDS);
     in_range("dc_res[][20*op_blk[S_IX - 1][1:0] +: 20]", 20 * ix_blk[1:0], 20, RES_BITS);
 
@@ -106,7 +106,7 @@ bind mb_ctrl ctrl_mb_ctrl_index #(
   .pred_next_slot (32'(pred_next_slot)),
   .cost_cand      (32'(op_cand[S_COST])),
   .term_blk       (32'(op_blk[S_COEF])),
-  .dq_grp         (32'(dq_grp)),
+  .dq_grp         (32'(dq_grp[GW-1:0])),
   .ix_blk         (32'(op_blk[S_IX - 1])),
   .blk            (32'(blk)),
   .lw_idx         (32'(lw_idx)),
