@@ -265,6 +265,7 @@ compare-rq8:
 	  --reference-file tests/compare/reference_commit_rq8 --work $(BUILD)/compare_rq8
 
 # continuous integration: each step in turn, stopping at the first failure,
+# each step on one job, since the layout flow's stages must not run side by side,
 # with the 1 GHz grade and the eight-lane derivative side by side at the end
 # The equivalence checker leaves part of the 1 GHz netlist undecided against
 # the RTL (run 19), so that grade's placed netlist and the derivative's are
@@ -285,7 +286,7 @@ run_steps = passed=0; \
 	for step in $(1); do \
 	  start=$$(date +%s); \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) -j1 --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	    echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
 	  else \
