@@ -345,3 +345,52 @@ it checked 158 and 157 windows of the 850 MHz base and ECO revision of
 release 1.3 and 160 of each 1 GHz revision (runs 25 and 26), with no
 violation, so the chip's own DRC of its merged layout must cover the block
 in full.
+
+Eight-lane derivative (release 1.4)
+-----------------------------------
+
+``imr_rq8`` and its ECO revision ``imr_rq8_eco`` are a product of their
+own: the 850 MHz block with eight requantizer lanes (the design files
+``designs/imr_rq8.json`` and ``designs/imr_rq8_eco.json`` set
+``IMR_RQ_LANES=8``), which shortens the 4x4 loop to 22 cycles and the
+macroblock interval to 360. They are built with ``GRADE=rq8`` by the
+targets above, into ``build/rq8/``. The ports, clocks, port budgets, macro
+powers, routing layers and IR-drop limit are those of the 850 MHz grade
+(``signoff/imr_rq8.limits.toml``); the outline, the macro places, the pin
+positions and the grid are the derivative's own (specification, section
+Eight-lane derivative). The pin positions below are read from the routed
+DEF of run 30.
+
+=========================  ==============================================
+Item                       Eight-lane derivative
+=========================  ==============================================
+Outline                    245.376 x 163.62 um (3:2), core 238.464 x
+                           159.3 um
+Keep-out                   14 x 14 um, (91.152, 74.79) to (105.152,
+                           88.79) um, no cells and no M1 to M4
+Source link                west edge, M4, 131 pins, centres y = 39.18
+                           to 122.556 um
+AHB-Lite and ``hclk``      north edge, M5, 88 pins, x = 3.756 to
+                           56.604 um
+Inter edges                north edge, M5, 135 pins, x = 97.98 to
+                           192.636 um
+Levels link                east edge, M4, 68 pins, y = 2.844 to
+                           95.772 um
+Reconstruction link        east edge, M4, 131 pins, y = 96.732 to
+                           161.196 um
+Core clock, reset, test    south edge, M5: ``clk`` at x = 132.78 um,
+                           ``rst_n`` at 125.772 um, ``test_mode`` at
+                           129.804 um, 37 scan pins at 58.716 to
+                           206.604 um
+Signal layers              M1 to M7; M8 and M9 carry the grid, M8 at a
+                           pitch of 5.31 um
+Supply bumps               VDD at x = 22.688 to 222.688 um in steps of
+                           25 um, y = 31.81, 81.81 and 131.81 um; VSS
+                           offset by 25 um
+=========================  ==============================================
+
+The views are made as for the base (``make views GRADE=rq8``, with
+``REVISION=eco`` for the ECO revision, read back by ``make views-check``),
+into ``build/rq8/views/``. The sign-off of run 30 reads +27.9 ps of setup
+at SS and +7.7 ps of hold at FF on ``imr_rq8``; the ECO layout's flow
+timing keeps +21.7 ps of setup (run 29).

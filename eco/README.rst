@@ -207,3 +207,29 @@ while it shortens. In run 27 the second change used 329 spares at 850 MHz
 and 331 at 1 GHz, changed no cell, and its changed ends kept 312.1 ps and
 107.1 ps of setup and 43.3 ps and 53.9 ps of hold in the flow's timing.
 After it, several types hold exactly the need of one more such change.
+
+Eight lanes (release 1.4)
+-------------------------
+
+The eight-lane derivative takes the same patch, ``eco/imr_eco.patch``: the
+lone-level registers are set over the ``RQ_LANES`` groups that the
+dequantizer takes, so at eight lanes the loop over a group covers eight
+levels and the scan position of a level is ``RQ_LANES * dq_grp + i``. The
+flag is still combined in the cycle in which the last luma group is taken,
+so no cycle is added: the bench measures a 4x4 loop of 22 cycles and a
+macroblock interval of 360 on ``imr_rq8_eco`` as on ``imr_rq8``.
+
+The change remapped onto the spare types to 243 cells, and the derivative's
+pool (``flow/spare_pool_rq8.tsv``) holds three times each type of that
+need. In run 29 the ECO stage put the change onto 551 spares of the routed
+``imr_rq8``: 0 cells added, removed, resized or moved, 883 nets rerouted, 0
+router violations, setup +21.7 ps and hold +9.1 ps in the flow's timing.
+The sign-off's ``frozen`` check holds the base layers, the clock tree, the
+pins, their order and the outline with no exception
+(``signoff/imr_rq8_eco.frozen.toml``).
+
+The proof of the ECO netlist against the full synthesis of the patched RTL
+is open at eight lanes: it leaves 168 of 11,543 compare points undecided,
+the requantizer's products, which the two syntheses build in other forms,
+and the registers behind them (run 29). It is a check of its own
+(``make eco-netlist``), which the ECO layout does not wait for.

@@ -72,4 +72,10 @@ Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Re
 27   871b347  1 GHz res.   -239.0  -1824.5  +9.1   -         0    18880       ``27``
 27   ef76f29  reserve      +17.8   0        +8.1   -         0    18218       ``27``
 27   ef76f29  1 GHz res.   +16.1   0        +9.1   -         0    18880       ``27``
+28   9f18a61  rq8 freeze   -       -        -      -         -    -           ``28``
+29   273ef94  rq8 ECO      +21.7   -        +9.1   -         0    -           ``29``
+30   273ef94  rq8 release  +27.9   0        +7.7   -         0    -           ``30``
+30   20716b3  rq8 ECO      +27.8   0        +7.7   -         0    -           ``30``
+30   273ef94  release      +28.5   0        +7.6   -         0    -           ``30``
+30   273ef94  ECO          +30.0   0        +7.6   -         0    -           ``30``
 ===  =======  ===========  ======  =======  =====  ========  ===  ==========  ======
