@@ -49,3 +49,14 @@ layout check, and the throughput compare equal over 15,107 cycles.
 
 ``.ci/run`` passed (11 of 11 steps, 15 min 30 s) from a fresh clone of
 78a39bf with an empty ``HOME``.
+
+Two CI runs before it failed and decided fixes. At 0a40fc9, ``make units``
+failed on every eight-lane run of the ``mb_ctrl`` index check, which read
+the whole group index (fixed in ed5e460). At ed5e460, ``place-1ghz``
+failed in 15 s because the layout flow ran synthesis and floorplan side by
+side under ``-j2`` (fixed in 78a39bf).
+
+No sign-off check failed on any level signed off here, so the project has
+no ``signoff/pending`` rows. The open items of 1.4 are project checks and
+runs not made: the ECO netlist proof (run 29), the 1 GHz sign-offs, the
+record run, and ``make drc-review GRADE=rq8``. The README lists them.
