@@ -183,8 +183,8 @@ signoff: signoff-base checks eco-netlist eco-signoff
 # 850 MHz grade's layouts come first and its sign-off starts as soon as they
 # are done, while the 1 GHz grade's layouts and then the derivative's are
 # built beside it; the views and own checks of a build are made while its ECO
-# revision is signed off. One sign-off runs at a time.
-# RELEASE_OPTIONS="--release --record" also renews runs/signoff.csv.
+# revision is signed off. One sign-off runs at a time. The sign-off refuses
+# --record beside --release: renew runs/signoff.csv first with make record.
 RELEASE_OPTIONS ?= --release
 
 release:

@@ -123,8 +123,17 @@ $(ECO_FINAL)/spares.txt: $(ECO_FINAL)/imr.def $(BUILD)/signoff/$(ECO_LEVEL)/repo
 	$(PYTHON) scripts/spare_report.py $(ECO_FINAL)/spares_used.tsv $(ECO_FINAL)/spares_left.tsv \
 	  $(BUILD)/signoff/$(ECO_LEVEL)/report.json -o $@
 
+# The 1 GHz grade's ECO level reads the patched RTL of designs/imr_eco.json,
+# which lies in the 850 MHz grade's build folder: it is made there first, so
+# that the grade signs off in a build folder of its own.
+ECO_SIGNOFF_RTL := $(if $(filter 1ghz,$(GRADE)),eco-rtl-850mhz)
+
+.PHONY: eco-rtl-850mhz
+eco-rtl-850mhz:
+	$(MAKE) eco-rtl GRADE=850mhz BUILD=build
+
 # sign-off of the ECO layout, after the floorplan and scan checks on it
-eco-signoff: $(ECO_FINAL)/imr.def $(ECO_NETLIST) $(POWER_SOURCES)
+eco-signoff: $(ECO_FINAL)/imr.def $(ECO_NETLIST) $(POWER_SOURCES) $(ECO_SIGNOFF_RTL)
 	$(PYTHON) scripts/check_layout.py $(ECO_FINAL)/imr.def --config flow/config.mk --chains $(CHAIN_REPORT)
 	mkdir -p $(BUILD)/signoff
 	$(call kept,$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(ECO_LEVEL),$(BUILD)/signoff/$(ECO_LEVEL).txt)
