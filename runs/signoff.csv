@@ -43,11 +43,11 @@ imr_1ghz_eco,exceptions,18
 imr_1ghz_eco,hold_slack_ns,0.008023
 imr_1ghz_eco,max_delays_ns,13.5
 imr_1ghz_eco,period_ns,1
-imr_1ghz_eco,power_mw,67.0684
-imr_1ghz_eco,setup_slack_ns,0.026318
+imr_1ghz_eco,power_mw,67.0681
+imr_1ghz_eco,setup_slack_ns,0.021763
 imr_1ghz_eco,synth_cells,60112
 imr_1ghz_eco,timed_endpoints,40554
-imr_1ghz_eco,wire_length_um,442327
+imr_1ghz_eco,wire_length_um,442352
 imr_eco,bench_loop_cycles,24
 imr_eco,bench_mb_cycles,392
 imr_eco,cell_area_um2,8823.29
