@@ -78,16 +78,17 @@ $(ECO_NETLIST): $(SPARE_NETLIST) $(ECO_REMAP)/remap.tsv $(BUILD)/final/imr.def s
 	cat $(dir $@)netlist.log
 	mv $@.new $@
 
-# The proof is a check of its own, which the layout does not wait for: at
-# eight lanes it leaves the products of two differently built multipliers
-# undecided (runs/29-rq8-layout.rst), and the revision is then laid out and
-# signed off with the proof listed as failed.
+# The proof is a check of its own, which the layout does not wait for. At
+# eight lanes the products of two differently built multipliers are beyond
+# ABC's SAT sweep (runs/29-rq8-layout.rst): a point that it does not prove
+# alone within 10 s is proved by simulating every value of a cut of the swept
+# miter (scripts/exhaustive.c).
 ECO_PROOF := $(BUILD)/eco/netlist/proof.txt
 
-$(ECO_PROOF): $(ECO_NETLIST) $(ECO_SYNTH)/imr.v scripts/netlist_equiv.py
+$(ECO_PROOF): $(ECO_NETLIST) $(ECO_SYNTH)/imr.v scripts/netlist_equiv.py scripts/exhaustive.c
 	rm -rf $(dir $@)equiv $@
 	$(PYTHON) scripts/netlist_equiv.py $(ECO_SYNTH)/imr.v $(ECO_NETLIST) --liberty $(CHECK_LIBS) --abc $(ECO_NETLIST_ABC) \
-	  --map-file $(dir $@)registers.tsv --timeout 1800 --work $(dir $@)equiv -o $(dir $@)equiv.tsv \
+	  --map-file $(dir $@)registers.tsv --timeout 1800 --point-timeout 10 --work $(dir $@)equiv -o $(dir $@)equiv.tsv \
 	  > $(dir $@)equiv.log 2>&1 || { tail -20 $(dir $@)equiv.log; exit 1; }
 	grep '^netlist_equiv:' $(dir $@)equiv.log > $@
 	cat $@

@@ -1119,6 +1119,362 @@ def run_abc(graph, pending, literals, work, abc, deadline, log):
     return proved, differing, set(), ""
 
 
+# exhaustive simulation over a cut
+
+def read_aiger(path):
+    """A binary AIGER file without latches, as ABC writes it. Returns the
+    number of inputs, the AND nodes' inputs (indexed by node; inputs are nodes
+    1 to I) and the output literals."""
+    with open(path, "rb") as stream:
+        data = stream.read()
+    end = data.index(b"\n")
+    header = data[:end].split()
+    if len(header) < 6 or header[0] != b"aig":
+        raise ValueError(f"{path}: not a binary AIGER file")
+    top, inputs, latches, count, ands = (int(field) for field in header[1:6])
+    if latches or top != inputs + ands:
+        raise ValueError(f"{path}: latches or a gap in the numbering")
+    position = end + 1
+    outputs = []
+    for _ in range(count):
+        end = data.index(b"\n", position)
+        outputs.append(int(data[position:end]))
+        position = end + 1
+    left = [-1] * (top + 1)
+    right = [-1] * (top + 1)
+
+    def number():
+        nonlocal position
+        value, shift = 0, 0
+        while True:
+            byte = data[position]
+            position += 1
+            value |= (byte & 0x7F) << shift
+            shift += 7
+            if not byte & 0x80:
+                return value
+
+    for node in range(inputs + 1, top + 1):
+        a = 2 * node - number()
+        left[node] = a
+        right[node] = a - number()
+    return inputs, left, right, outputs
+
+
+class CutProof:
+    """Pairs of literals of one AND-inverter graph (ABC's SAT-swept miter, in
+    which the logic that both netlists share is one), proved equal by
+    simulating every value of a cut: a set of nodes that every path from the
+    inputs to the logic of one netlist alone passes through. Whatever values
+    the cut takes, the pairs agree, so they agree on every input. Where the
+    cut is too wide, the inputs of a select or enable on it are set to each
+    of their values in turn and each case is cut again; only inputs are set,
+    so the cases cover every input exactly. A pair that differs at some value
+    of the cut is not proved: that value may never occur."""
+
+    def __init__(self, inputs, left, right, simulator, work, limit, leaves, jobs, deadline, log):
+        self.inputs = inputs
+        self.left = left
+        self.right = right
+        self.simulator = simulator
+        self.work = work
+        self.limit = limit
+        self.leaves = leaves
+        self.jobs = jobs
+        self.deadline = deadline
+        self.log = log
+        self.files = 0
+        self.candidates = 8
+        self.select_inputs = 4
+        self.equal = {}
+
+    def cofactor(self, pairs, assignment):
+        """The pairs' cones with the assigned inputs made constant, hashed again."""
+        graph = Graph()
+        for _ in range(self.inputs):
+            graph.input()
+        mapped = {0: 0}
+        for node in range(1, self.inputs + 1):
+            mapped[node] = assignment[node] if node in assignment else 2 * node
+        origin = {}
+        marked = bytearray(len(self.left))
+        stack = [literal >> 1 for pair in pairs for literal in pair]
+        while stack:
+            node = stack.pop()
+            if marked[node] or node <= self.inputs:
+                continue
+            marked[node] = 1
+            stack += [self.left[node] >> 1, self.right[node] >> 1]
+
+        def literal(value):
+            return mapped[value >> 1] ^ (value & 1)
+
+        for node in range(self.inputs + 1, len(self.left)):
+            if marked[node]:
+                if node in assignment:
+                    mapped[node] = assignment[node]
+                else:
+                    mapped[node] = graph.conjoin(literal(self.left[node]), literal(self.right[node]))
+        for node in range(1, len(self.left)):
+            if (node <= self.inputs or marked[node]) and mapped[node] > 1:
+                origin.setdefault(mapped[node] >> 1, (node, mapped[node] & 1))
+        return graph, [(literal(g), literal(r)) for g, r in pairs], origin
+
+    @staticmethod
+    def cone(graph, literals):
+        seen = set()
+        stack = [literal >> 1 for literal in literals]
+        while stack:
+            node = stack.pop()
+            if node in seen or node == 0:
+                continue
+            seen.add(node)
+            if graph.left[node] >= 0:
+                stack += [graph.left[node] >> 1, graph.right[node] >> 1]
+        return seen
+
+    def cut(self, graph, pairs):
+        """The smallest set of shared nodes and inputs that separates the
+        inputs from the nodes of one side alone and from the pairs' own
+        nodes, nearest to the inputs. Returns the cut and the nodes above
+        it, in topological order."""
+        gold = self.cone(graph, [g for g, _ in pairs])
+        revised = self.cone(graph, [r for _, r in pairs])
+        nodes = gold | revised
+        shared = gold & revised
+        targets = {literal >> 1 for pair in pairs for literal in pair if literal > 1}
+        infinite = 1 << 30
+        edges = {}
+
+        def add(u, v, capacity):
+            edges.setdefault(u, {})
+            edges.setdefault(v, {})
+            edges[u][v] = edges[u].get(v, 0) + capacity
+            edges[v].setdefault(u, 0)
+
+        source, sink = -1, -2
+        for node in nodes:
+            single = node not in shared or node in targets
+            is_input = graph.left[node] < 0
+            add(2 * node, 2 * node + 1, 1 if is_input or not single else infinite)
+            if is_input:
+                add(source, 2 * node, infinite)
+            else:
+                for child in (graph.left[node] >> 1, graph.right[node] >> 1):
+                    if child:
+                        add(2 * child + 1, 2 * node, infinite)
+            if single:
+                add(2 * node + 1, sink, infinite)
+        flow = 0
+        while True:
+            parent = {source: None}
+            queue = [source]
+            for u in queue:
+                if sink in parent:
+                    break
+                for v, capacity in edges[u].items():
+                    if capacity > 0 and v not in parent:
+                        parent[v] = u
+                        queue.append(v)
+            if sink not in parent:
+                break
+            v = sink
+            while parent[v] is not None:
+                u = parent[v]
+                edges[u][v] -= 1
+                edges[v][u] += 1
+                v = u
+            flow += 1
+            if flow > self.limit + 64:
+                break
+        reached = {source}
+        queue = [source]
+        for u in queue:
+            for v, capacity in edges[u].items():
+                if capacity > 0 and v not in reached:
+                    reached.add(v)
+                    queue.append(v)
+        cut = sorted(node for node in nodes if 2 * node in reached and 2 * node + 1 not in reached)
+        above = sorted(node for node in nodes if 2 * node not in reached)
+        return cut, above
+
+    def simulate(self, graph, pairs, cut, above):
+        number = {0: 0}
+        for index, node in enumerate(cut, 1):
+            number[node] = index
+        for index, node in enumerate(above, len(cut) + 1):
+            number[node] = index
+
+        def renumber(literal):
+            return 2 * number[literal >> 1] + (literal & 1)
+
+        text = [f"{len(cut)} {len(above)} {len(pairs)}\n"]
+        text += [f"{renumber(graph.left[node])} {renumber(graph.right[node])}\n" for node in above]
+        text += [f"{renumber(g)} {renumber(r)}\n" for g, r in pairs]
+        text = "".join(text)
+        # cases that leave the same graph above the same cut are one case
+        key = zlib.crc32(text.encode()), len(text)
+        if self.equal.get(key) == text:
+            return "equal, as an earlier case"
+        self.files += 1
+        path = os.path.join(self.work, f"cut{self.files}.txt")
+        with open(path, "w") as stream:
+            stream.write(text)
+        blocks = 1 << max(0, len(cut) - 11)
+        parts = min(self.jobs, blocks)
+        share = -(-blocks // parts)
+        runs = []
+        for first in range(0, blocks, share):
+            runs.append(subprocess.Popen([self.simulator, path, str(first), str(min(share, blocks - first))],
+                                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True))
+        verdicts = []
+        for run in runs:
+            try:
+                output, _ = run.communicate(timeout=max(1.0, self.deadline - time.monotonic()))
+            except subprocess.TimeoutExpired:
+                for other in runs:
+                    other.kill()
+                    other.communicate()
+                return "stopped at the time limit"
+            verdicts.append((run.returncode, output.strip()))
+        os.remove(path)
+        for code, output in verdicts:
+            if code != 0:
+                return output.splitlines()[-1] if output else f"exit {code}"
+        self.equal[key] = text
+        return "equal"
+
+    def prove(self, pairs, assignment=None, depth=0):
+        """True when every pair is equal under the assignment of inputs, on
+        every value of the other inputs."""
+        assignment = assignment or {}
+        if time.monotonic() > self.deadline:
+            self.log.write(f"{'  ' * depth}stopped at the time limit\n")
+            return False
+        graph, reduced, origin = self.cofactor(pairs, assignment)
+        reduced = [(g, r) for g, r in reduced if g != r]
+        setting = " ".join(f"{'i' if node <= self.inputs else 'n'}{node}={value}"
+                           for node, value in sorted(assignment.items())) or "none set"
+        if not reduced:
+            self.log.write(f"{'  ' * depth}[{setting}] equal by structure\n")
+            return True
+        cut, above = self.cut(graph, reduced)
+        if len(cut) <= self.limit:
+            if self.leaves <= 0:
+                self.log.write(f"{'  ' * depth}[{setting}] no leaves left\n")
+                return False
+            started = time.monotonic()
+            verdict = self.simulate(graph, reduced, cut, above)
+            if not verdict.endswith("earlier case"):
+                self.leaves -= 1
+            self.log.write(f"{'  ' * depth}[{setting}] {len(reduced)} pairs, cut of {len(cut)}, {len(above)} nodes "
+                           f"above it: {verdict} ({time.monotonic() - started:.1f} s)\n")
+            self.log.flush()
+            return verdict.startswith("equal")
+        fanout = {}
+        cut_nodes = set(cut)
+        for node in above:
+            for child in (graph.left[node] >> 1, graph.right[node] >> 1):
+                if child in cut_nodes:
+                    fanout[child] = fanout.get(child, 0) + 1
+        if not fanout or depth >= 24:
+            self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}, nothing left to set\n")
+            return False
+        # The candidates that feed the most are tried: the one whose two
+        # halves have the narrowest cuts is set (an enable empties one half).
+        # Only inputs are set, so that each case is exact: a node of a few
+        # inputs (a select or an enable) is set through its inputs, each of
+        # their values in turn, and wider nodes are not candidates.
+        feeds_cut = {}
+        for node in cut:
+            if graph.left[node] >= 0:
+                for child in (graph.left[node] >> 1, graph.right[node] >> 1):
+                    if child in cut_nodes:
+                        feeds_cut[child] = feeds_cut.get(child, 0) + 1
+        supports = {}
+        for node in fanout:
+            inputs_below = sorted(origin[other][0] for other in self.cone(graph, [2 * node]) if graph.left[other] < 0)
+            if len(inputs_below) <= self.select_inputs:
+                supports[node] = inputs_below
+        ranked = sorted(supports, key=lambda node: (-(fanout[node] + 3 * feeds_cut.get(node, 0)), node))
+        scores = {}
+        for candidate in ranked[:self.candidates]:
+            node, complement = origin[candidate]
+            widths = []
+            for value in (0, 1):
+                half, halves, _ = self.cofactor(pairs, {**assignment, node: value ^ complement})
+                halves = [(g, r) for g, r in halves if g != r]
+                widths.append(len(self.cut(half, halves)[0]) if halves else 0)
+            scores[candidate] = (max(widths), sum(widths))
+        if not scores:
+            self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}, no input or select left to set\n")
+            return False
+        choice = min(scores, key=lambda node: (scores[node], ranked.index(node)))
+        inputs = supports[choice]
+        self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}: inputs "
+                       f"{' '.join(f'i{node}' for node in inputs)} of n{origin[choice][0]} (feeds {fanout[choice]}, "
+                       f"halves' cuts of {scores[choice][0]} at most) set to each value\n")
+        for values in range(1 << len(inputs)):
+            setting = {**assignment, **{node: (values >> index) & 1 for index, node in enumerate(inputs)}}
+            if not self.prove(pairs, setting, depth + 1):
+                return False
+        return True
+
+
+def exhaustive_cuts(graph, pending, gold_points, revised_points, work, abc, compiler, limit, leaves, jobs,
+                    deadline, log):
+    """Points that ABC's SAT sweep leaves, proved by simulating every value of
+    a cut of their swept miter. Returns (proved points, note)."""
+    source = os.path.join(os.path.dirname(os.path.abspath(__file__)), "exhaustive.c")
+    simulator = os.path.join(work, "exhaustive")
+    try:
+        result = subprocess.run([compiler, "-O3", "-o", simulator, source], capture_output=True, text=True,
+                                timeout=120)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return set(), f"cannot build the exhaustive simulator: {error}"
+    if result.returncode != 0:
+        return set(), f"cannot build the exhaustive simulator: {result.stderr.strip()[-200:]}"
+    miter = os.path.join(work, "pairs.aig")
+    swept = os.path.join(work, "pairs_swept.aig")
+    order = sorted(pending)
+    graph.write_aiger(miter, [literal for point in order for literal in (gold_points[point], revised_points[point])])
+    try:
+        result = subprocess.run([abc, "-c", f"&r {miter}; &fraig -C 100; &w {swept}"], capture_output=True,
+                                text=True, timeout=max(1.0, min(600.0, deadline - time.monotonic())))
+        inputs, left, right, outputs = read_aiger(swept)
+    except (OSError, subprocess.TimeoutExpired, ValueError) as error:
+        return set(), f"no swept miter from ABC: {error}"
+    if len(outputs) != 2 * len(order) or inputs != len(graph.inputs):
+        return set(), "ABC's swept miter has other outputs or inputs"
+    pairs = {point: (outputs[2 * index], outputs[2 * index + 1]) for index, point in enumerate(order)}
+    prover = CutProof(inputs, left, right, simulator, work, limit, leaves, jobs, deadline, log)
+
+    # points whose supports nest are proved together, over one cut
+    def support(point):
+        nodes = prover.cone(prover_graph, list(pairs[point]))
+        return frozenset(node for node in nodes if node <= inputs)
+
+    prover_graph = Graph()
+    prover_graph.left, prover_graph.right = left, right
+    supports = {point: support(point) for point in order}
+    groups = []
+    for point in sorted(order, key=lambda point: (-len(supports[point]), point_name(point))):
+        for index, (inputs_used, members) in enumerate(groups):
+            if len(supports[point] & inputs_used) >= 0.75 * len(supports[point]):
+                groups[index] = (inputs_used | supports[point], members + [point])
+                break
+        else:
+            groups.append((supports[point], [point]))
+    proved = set()
+    for index, (inputs_used, members) in enumerate(groups, 1):
+        log.write(f"== cut group {index}: {len(members)} points on {len(inputs_used)} inputs, "
+                  f"first {point_name(members[0])}\n")
+        if prover.prove([pairs[point] for point in members]):
+            proved.update(members)
+        log.flush()
+    return proved, ""
+
+
 # main
 
 def main():
@@ -1135,6 +1491,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="groups that run at once")
     parser.add_argument("--point-timeout", type=float, default=120,
                         help="seconds for one point of a group that was not proved")
+    parser.add_argument("--exhaustive-inputs", type=int, default=32,
+                        help="widest cut whose every value is simulated, for points that the groups leave (0: none)")
+    parser.add_argument("--exhaustive-leaves", type=int, default=512,
+                        help="cuts simulated in all, after inputs of a cut too wide are set to 0 and 1")
+    parser.add_argument("--exhaustive-jobs", type=int, default=8, help="simulator processes at once")
+    parser.add_argument("--cc", default=os.environ.get("CC", "cc"), help="C compiler for the exhaustive simulator")
     parser.add_argument("--points", help="compare only the points whose names match this pattern, to study them")
     parser.add_argument("--rounds", type=int, default=8, help="random simulation rounds")
     parser.add_argument("--width", type=int, default=1024, help="patterns a simulation round")
@@ -1337,6 +1699,14 @@ def main():
                                               args.group, args.group_timeout, args.jobs, args.point_timeout)
                 print(f"netlist_equiv: {len(swept)} points proved by ABC in groups, {len(pending)} left "
                       f"({time.monotonic() - started:.0f} s)")
+            cut_proved = set()
+            if pending and args.exhaustive_inputs > 0:
+                cut_proved, note = exhaustive_cuts(graph, pending, gold_points, revised_points, work, args.abc,
+                                                   args.cc, args.exhaustive_inputs, args.exhaustive_leaves,
+                                                   args.exhaustive_jobs, deadline, log)
+                pending = [point for point in pending if point not in cut_proved]
+                print(f"netlist_equiv: {len(cut_proved)} points proved by simulating every value of a cut, "
+                      f"{len(pending)} left ({time.monotonic() - started:.0f} s)" + (f"; {note}" if note else ""))
             proved, differing, undecided, note = set(), set(), set(), ""
             if pending:
                 proved, differing, undecided, note = run_abc(graph, pending, literals, work, args.abc,
@@ -1348,6 +1718,8 @@ def main():
             os.rmdir(work)
         for point in proved:
             status[point], method[point] = "proved", "ABC"
+        for point in cut_proved:
+            status[point], method[point] = "proved", "exhaustive"
         for point in differing:
             status[point], method[point] = "differs", "ABC"
         for point in undecided:

@@ -564,3 +564,60 @@ def test_product_differing_on_one_pattern_is_left_by_the_groups_and_found(tmp_pa
     assert re.search(r"points proved by ABC in groups, 1 left", result.stdout), result.stdout
     assert "differs\tp[3]$_DFF_P_/next\tABC" in (tmp_path / "points.tsv").read_text()
     assert result.stdout.rstrip().endswith("FAIL")
+
+
+# Points that neither the groups nor the single points prove within their
+# limits (here far too short) are proved by simulating every value of a cut of
+# the swept miter; a cut too wide for the limit is split by setting the inputs
+# of a node on it (a select of a few inputs) to each of their values. A product that differs on one input pattern is not proved
+# there and is found different by ABC; without a C compiler nothing is proved
+# by the cut and the points stay undecided.
+
+def test_products_that_abc_leaves_are_proved_over_a_cut(tmp_path):
+    gold = multiplier(tmp_path, "gold", False)
+    revised = multiplier(tmp_path, "revised", True)
+    result = compare(tmp_path, gold, revised, "--group-timeout", "0.001", "--point-timeout", "0.001")
+    assert result.returncode == 0, result.stdout + result.stderr
+    found = re.search(r"(\d+) points proved by simulating every value of a cut, 0 left", result.stdout)
+    assert found and int(found.group(1)) >= 8, result.stdout
+    assert "proved\tp[11]$_DFF_P_/next\texhaustive" in (tmp_path / "points.tsv").read_text()
+    log = (tmp_path / "work" / "abc.log").read_text()
+    assert re.search(r"pairs, cut of 12, \d+ nodes above it: equal", log), log
+    assert result.stdout.rstrip().endswith("PASS")
+
+
+def test_a_cut_wider_than_the_limit_is_split(tmp_path):
+    gold = multiplier(tmp_path, "gold", False)
+    revised = multiplier(tmp_path, "revised", True)
+    result = compare(tmp_path, gold, revised, "--group-timeout", "0.001", "--point-timeout", "0.001",
+                     "--exhaustive-inputs", "8")
+    assert result.returncode == 0, result.stdout + result.stderr
+    log = (tmp_path / "work" / "abc.log").read_text()
+    assert re.search(r"cut of 12: inputs (i\d+ )+of n\d+ \(feeds \d+, halves' cuts of \d+ at most\) set to each value",
+                     log), log
+    assert not re.search(r"cut of (9|1\d)\b[^:]*: equal", log), log
+    assert result.stdout.rstrip().endswith("PASS")
+
+
+def test_product_differing_on_one_pattern_is_not_proved_over_a_cut(tmp_path):
+    gold = multiplier(tmp_path, "gold", False)
+    revised = multiplier(tmp_path, "revised", True, fault=True)
+    result = compare(tmp_path, gold, revised, "--group-timeout", "0.001", "--point-timeout", "0.001",
+                     "--timeout", "300")
+    assert result.returncode == 1, result.stdout + result.stderr
+    log = (tmp_path / "work" / "abc.log").read_text()
+    assert re.search(r"cut of 22, \d+ nodes above it: differs \d+ \d+", log), log
+    points = (tmp_path / "points.tsv").read_text()
+    assert "differs\tp[3]$_DFF_P_/next\tABC" in points
+    assert "\texhaustive" not in points.split("p[3]$_DFF_P_/next")[1].splitlines()[0]
+    assert result.stdout.rstrip().endswith("FAIL")
+
+
+def test_without_a_compiler_the_cut_proves_nothing(tmp_path):
+    gold = multiplier(tmp_path, "gold", False)
+    revised = multiplier(tmp_path, "revised", True)
+    result = compare(tmp_path, gold, revised, "--group-timeout", "0.001", "--point-timeout", "0.001",
+                     "--cc", str(tmp_path / "no-compiler"), "--timeout", "5")
+    assert "0 points proved by simulating every value of a cut" in result.stdout, result.stdout
+    assert "cannot build the exhaustive simulator" in result.stdout
+    assert "\texhaustive" not in (tmp_path / "points.tsv").read_text()
