@@ -1237,7 +1237,8 @@ class CutProof:
         """The smallest set of shared nodes and inputs that separates the
         inputs from the nodes of one side alone and from the pairs' own
         nodes, nearest to the inputs. Returns the cut and the nodes above
-        it, in topological order."""
+        it, in topological order, or (None, None) where the cut is wider than
+        the limit by more than 64, which no setting of a few inputs mends."""
         gold = self.cone(graph, [g for g, _ in pairs])
         revised = self.cone(graph, [r for _, r in pairs])
         nodes = gold | revised
@@ -1286,7 +1287,7 @@ class CutProof:
                 v = u
             flow += 1
             if flow > self.limit + 64:
-                break
+                return None, None
         reached = {source}
         queue = [source]
         for u in queue:
@@ -1308,6 +1309,12 @@ class CutProof:
         def renumber(literal):
             return 2 * number[literal >> 1] + (literal & 1)
 
+        # every node above the cut and every pair must read only the cut,
+        # nodes above it and the constant
+        for literal in [graph.left[node] for node in above] + [graph.right[node] for node in above] + \
+                [literal for pair in pairs for literal in pair]:
+            if literal >> 1 not in number:
+                return f"not a closed cut (node {literal >> 1})"
         text = [f"{len(cut)} {len(above)} {len(pairs)}\n"]
         text += [f"{renumber(graph.left[node])} {renumber(graph.right[node])}\n" for node in above]
         text += [f"{renumber(g)} {renumber(r)}\n" for g, r in pairs]
@@ -1359,6 +1366,9 @@ class CutProof:
             self.log.write(f"{'  ' * depth}[{setting}] equal by structure\n")
             return True
         cut, above = self.cut(graph, reduced)
+        if cut is None:
+            self.log.write(f"{'  ' * depth}[{setting}] cut wider than {self.limit + 64}\n")
+            return False
         if len(cut) <= self.limit:
             if self.leaves <= 0:
                 self.log.write(f"{'  ' * depth}[{setting}] no leaves left\n")
@@ -1404,7 +1414,8 @@ class CutProof:
             for value in (0, 1):
                 half, halves, _ = self.cofactor(pairs, {**assignment, node: value ^ complement})
                 halves = [(g, r) for g, r in halves if g != r]
-                widths.append(len(self.cut(half, halves)[0]) if halves else 0)
+                width = self.cut(half, halves)[0] if halves else []
+                widths.append(self.limit + 65 if width is None else len(width))
             scores[candidate] = (max(widths), sum(widths))
         if not scores:
             self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}, no input or select left to set\n")
@@ -1491,6 +1502,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="groups that run at once")
     parser.add_argument("--point-timeout", type=float, default=120,
                         help="seconds for one point of a group that was not proved")
+    parser.add_argument("--retry-timeout", type=float, default=120,
+                        help="seconds for a point alone, after the cut, where it exceeds --point-timeout")
     parser.add_argument("--exhaustive-inputs", type=int, default=32,
                         help="widest cut whose every value is simulated, for points that the groups leave (0: none)")
     parser.add_argument("--exhaustive-leaves", type=int, default=512,
@@ -1707,6 +1720,12 @@ def main():
                 pending = [point for point in pending if point not in cut_proved]
                 print(f"netlist_equiv: {len(cut_proved)} points proved by simulating every value of a cut, "
                       f"{len(pending)} left ({time.monotonic() - started:.0f} s)" + (f"; {note}" if note else ""))
+                if pending and args.retry_timeout > args.point_timeout:
+                    retried, pending = sweep_groups(graph, pending, literals, work, args.abc, deadline, log,
+                                                    1, args.retry_timeout, args.jobs, args.retry_timeout)
+                    swept |= retried
+                    print(f"netlist_equiv: {len(retried)} points proved by ABC alone within "
+                          f"{args.retry_timeout:.0f} s each, {len(pending)} left ({time.monotonic() - started:.0f} s)")
             proved, differing, undecided, note = set(), set(), set(), ""
             if pending:
                 proved, differing, undecided, note = run_abc(graph, pending, literals, work, args.abc,

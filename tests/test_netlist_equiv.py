@@ -621,3 +621,15 @@ def test_without_a_compiler_the_cut_proves_nothing(tmp_path):
     assert "0 points proved by simulating every value of a cut" in result.stdout, result.stdout
     assert "cannot build the exhaustive simulator" in result.stdout
     assert "\texhaustive" not in (tmp_path / "points.tsv").read_text()
+
+
+def test_a_set_of_nodes_that_is_no_cut_proves_nothing(tmp_path):
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import netlist_equiv
+    graph = netlist_equiv.Graph()
+    a, b = graph.input(), graph.input()
+    both = graph.conjoin(a, b)
+    prover = netlist_equiv.CutProof(2, graph.left, graph.right, "no-simulator", str(tmp_path), 32, 4, 1,
+                                    float("inf"), open(os.devnull, "w"))
+    # the node above reads the inputs, which are not on the empty cut
+    assert prover.simulate(graph, [(both, both ^ 1)], [], [both >> 1]).startswith("not a closed cut")
