@@ -1421,6 +1421,12 @@ class CutProof:
             self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}, no input or select left to set\n")
             return False
         choice = min(scores, key=lambda node: (scores[node], ranked.index(node)))
+        # a setting that narrows the cut by one only is an operand bit: cases
+        # would double for each bit, so the points are left to ABC, unless
+        # the cut is within two of the limit
+        if scores[choice][0] > len(cut) - 2 and scores[choice][0] > self.limit + 1:
+            self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}, no setting narrows it by 2 or more\n")
+            return False
         inputs = supports[choice]
         self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}: inputs "
                        f"{' '.join(f'i{node}' for node in inputs)} of n{origin[choice][0]} (feeds {fanout[choice]}, "
@@ -1433,7 +1439,7 @@ class CutProof:
 
 
 def exhaustive_cuts(graph, pending, gold_points, revised_points, work, abc, compiler, limit, leaves, jobs,
-                    deadline, log):
+                    deadline, log, group_limit=300.0):
     """Points that ABC's SAT sweep leaves, proved by simulating every value of
     a cut of their swept miter. Returns (proved points, note)."""
     source = os.path.join(os.path.dirname(os.path.abspath(__file__)), "exhaustive.c")
@@ -1480,6 +1486,7 @@ def exhaustive_cuts(graph, pending, gold_points, revised_points, work, abc, comp
     for index, (inputs_used, members) in enumerate(groups, 1):
         log.write(f"== cut group {index}: {len(members)} points on {len(inputs_used)} inputs, "
                   f"first {point_name(members[0])}\n")
+        prover.deadline = min(deadline, time.monotonic() + group_limit)
         if prover.prove([pairs[point] for point in members]):
             proved.update(members)
         log.flush()
@@ -1509,6 +1516,8 @@ def main():
     parser.add_argument("--exhaustive-leaves", type=int, default=512,
                         help="cuts simulated in all, after inputs of a cut too wide are set to 0 and 1")
     parser.add_argument("--exhaustive-jobs", type=int, default=8, help="simulator processes at once")
+    parser.add_argument("--exhaustive-group-timeout", type=float, default=300,
+                        help="seconds for the cases of one group of points over their cuts")
     parser.add_argument("--cc", default=os.environ.get("CC", "cc"), help="C compiler for the exhaustive simulator")
     parser.add_argument("--points", help="compare only the points whose names match this pattern, to study them")
     parser.add_argument("--rounds", type=int, default=8, help="random simulation rounds")
@@ -1716,7 +1725,7 @@ def main():
             if pending and args.exhaustive_inputs > 0:
                 cut_proved, note = exhaustive_cuts(graph, pending, gold_points, revised_points, work, args.abc,
                                                    args.cc, args.exhaustive_inputs, args.exhaustive_leaves,
-                                                   args.exhaustive_jobs, deadline, log)
+                                                   args.exhaustive_jobs, deadline, log, args.exhaustive_group_timeout)
                 pending = [point for point in pending if point not in cut_proved]
                 print(f"netlist_equiv: {len(cut_proved)} points proved by simulating every value of a cut, "
                       f"{len(pending)} left ({time.monotonic() - started:.0f} s)" + (f"; {note}" if note else ""))

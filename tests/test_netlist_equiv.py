@@ -517,9 +517,13 @@ class Multiplier(Writer):
             total = self.add(total, row, other)
         return (total + [None] * (2 * BITS))[:2 * BITS]
 
-    def text(self, bits):
+    def text(self, bits, enable=False):
         names = [f"a{i}" for i in range(BITS)] + [f"b{i}" for i in range(BITS)] + \
-                [f"c{i}" for i in range(SPARE_INPUTS)]
+                [f"c{i}" for i in range(SPARE_INPUTS)] + (["e"] if enable else [])
+        if enable:
+            # each register loads its product bit while e is high and holds
+            bits = [self.or2(self.and2("e", bit), self.and2(self.inv("e"), f"y{i}")) if bit is not None else None
+                    for i, bit in enumerate(bits)]
         lines = [f"module top(clk, {', '.join(names)}, {', '.join(f'y{i}' for i in range(2 * BITS))});",
                  "  input clk;"] + [f"  input {name};" for name in names]
         lines += [f"  output y{i};" for i in range(2 * BITS)] + [f"  wire q{i};" for i in range(2 * BITS)]
@@ -530,7 +534,7 @@ class Multiplier(Writer):
         return "\n".join(lines + ["endmodule", ""])
 
 
-def multiplier(tmp_path, name, other, fault=False):
+def multiplier(tmp_path, name, other, fault=False, enable=False):
     writer = Multiplier()
     bits = writer.product(other)
     if fault:
@@ -539,7 +543,7 @@ def multiplier(tmp_path, name, other, fault=False):
                 [f"c{i}" for i in range(SPARE_INPUTS)]
         bits[3] = writer.xor2(bits[3], balanced(writer, names))
     path = tmp_path / f"{name}.v"
-    path.write_text(writer.text([bit if bit is not None else "1'b0" for bit in bits]))
+    path.write_text(writer.text([bit if bit is not None else "1'b0" for bit in bits], enable))
     return str(path)
 
 
@@ -586,17 +590,28 @@ def test_products_that_abc_leaves_are_proved_over_a_cut(tmp_path):
     assert result.stdout.rstrip().endswith("PASS")
 
 
-def test_a_cut_wider_than_the_limit_is_split(tmp_path):
+def test_a_cut_wider_than_the_limit_is_split_on_its_enable(tmp_path):
+    gold = multiplier(tmp_path, "gold", False, enable=True)
+    revised = multiplier(tmp_path, "revised", True, enable=True)
+    result = compare(tmp_path, gold, revised, "--group-timeout", "0.001", "--point-timeout", "0.001",
+                     "--retry-timeout", "0", "--exhaustive-inputs", "16")
+    assert result.returncode == 0, result.stdout + result.stderr
+    log = (tmp_path / "work" / "abc.log").read_text()
+    assert re.search(r"cut of \d\d: inputs i\d+ of n\d+ \(feeds \d+, halves' cuts of 12 at most\) set to each value",
+                     log), log
+    assert re.search(r"pairs, cut of 12, \d+ nodes above it: equal", log), log
+    assert "equal by structure" in log
+    assert result.stdout.rstrip().endswith("PASS")
+
+
+def test_operand_bits_are_not_set_one_by_one(tmp_path):
     gold = multiplier(tmp_path, "gold", False)
     revised = multiplier(tmp_path, "revised", True)
     result = compare(tmp_path, gold, revised, "--group-timeout", "0.001", "--point-timeout", "0.001",
-                     "--exhaustive-inputs", "8")
-    assert result.returncode == 0, result.stdout + result.stderr
+                     "--retry-timeout", "0", "--exhaustive-inputs", "8", "--timeout", "60")
     log = (tmp_path / "work" / "abc.log").read_text()
-    assert re.search(r"cut of 12: inputs (i\d+ )+of n\d+ \(feeds \d+, halves' cuts of \d+ at most\) set to each value",
-                     log), log
-    assert not re.search(r"cut of (9|1\d)\b[^:]*: equal", log), log
-    assert result.stdout.rstrip().endswith("PASS")
+    assert "cut of 12, no setting narrows it by 2 or more" in log, log
+    assert "\texhaustive" not in (tmp_path / "points.tsv").read_text()
 
 
 def test_product_differing_on_one_pattern_is_not_proved_over_a_cut(tmp_path):
