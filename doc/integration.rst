@@ -391,6 +391,9 @@ Supply bumps               VDD at x = 22.688 to 222.688 um in steps of
 
 The views are made as for the base (``make views GRADE=rq8``, with
 ``REVISION=eco`` for the ECO revision, read back by ``make views-check``),
-into ``build/rq8/views/``. The sign-off of run 30 reads +27.9 ps of setup
-at SS and +7.7 ps of hold at FF on ``imr_rq8``; the ECO layout's flow
-timing keeps +21.7 ps of setup (run 29).
+into ``build/rq8/views/``. The release run of 1.4 (run 32) signs off
++27.9 ps of setup at SS and +7.7 ps of hold at FF on ``imr_rq8``, and
++27.8 and +7.7 ps on ``imr_rq8_eco``. Read back from the views, with the
+flow's extraction, the block keeps +25.0 ps of setup at SS and +9.2 ps of
+hold at FF, and the ECO revision +22.8 and +9.1 ps
+(``runs/reports/views-check.txt``).

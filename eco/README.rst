@@ -148,8 +148,21 @@ revision's synthesized netlist, the one that ``eco-netlist`` writes
 to the patched RTL. ``scripts/netlist_equiv.py`` proves the ECO netlist
 equal to the full synthesis of the patched RTL: the two netlists' logic
 between their shared registers, macros and ports goes into one AIGER miter,
-which structural hashing, random simulation and ABC's ``iprove`` decide point
-by point. The spare flops that stand for the new registers are matched to
+which structural hashing, random simulation and ABC decide point by point
+(``&cec`` on groups of points, then on single points, then ``iprove``).
+Points that ABC's SAT sweep does not prove alone within 10 s, such as the
+bits of a product that the two syntheses build as multipliers of other
+shape, are proved by simulating every value of a cut: ABC's ``&fraig``
+merges the logic that both netlists share (the operands and enables), the
+narrowest set of shared nodes that separates the inputs from the logic of
+one netlist alone is taken as free variables, and ``scripts/exhaustive.c``
+simulates all 2^n values of at most 32 of them. A wider cut is split by
+setting the inputs of a select or enable on it to each of their values in
+turn, where that narrows the cut by two or more (or brings it within the
+limit); only inputs are set, so the cases together cover every input. A
+value of the cut on which a pair differs leaves the point unproved, since
+that value may never occur. Points that the cut leaves are tried alone
+once more within 120 s, then the rest go to ``iprove``. The spare flops that stand for the new registers are matched to
 them by name through ``registers.tsv``, and cells whose outputs reach no
 compared point (the unused spares and the base gates that the change no
 longer reads) are left out and listed. A point left undecided, a register
@@ -229,7 +242,12 @@ pins, their order and the outline with no exception
 (``signoff/imr_rq8_eco.frozen.toml``).
 
 The proof of the ECO netlist against the full synthesis of the patched RTL
-is open at eight lanes: it leaves 168 of 11,543 compare points undecided,
-the requantizer's products, which the two syntheses build in other forms,
-and the registers behind them (run 29). It is a check of its own
-(``make eco-netlist``), which the ECO layout does not wait for.
+(``make eco-netlist GRADE=rq8``) left 168 of 11,543 compare points
+undecided in run 29: the requantizer's products, which the two syntheses
+build in other forms, and the registers behind them. With the cut stage
+(run 31) it proves all 11,543 points in the release run (run 32, 616 s):
+3,410 by structure or simulation, 8,040 in ABC's groups, and the last 93,
+products of the eight lanes, in six groups over cuts of 14 to 32 values:
+31 cases simulated, the longest in 16.7 s, and 275 more that left the same
+graph as an earlier case. It is a check of its own, which the ECO layout
+does not wait for.
