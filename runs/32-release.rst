@@ -82,3 +82,13 @@ hold at FF (worst 14.5, 13.4 and 13.8 ps), the layout check passes and the throu
 is equal. The ECO revisions' memory hold passed too (worst 14.6, 14.7 and 15.0 ps). The views of all six
 levels were read back (``views-check: pass`` each), and the worst paths and
 the ports' hold were written for each.
+
+After the release
+-----------------
+
+In the release clone, ``make signoff-base SIGNOFF_OPTIONS=--record`` signed
+off ``imr`` once more with ``--record`` (SIGNOFF PASS, 29 passed, record
+not applicable) and left ``runs/signoff.csv`` unchanged, so every level's
+rows now come from a record run of 1.4 whose figures the release run gave
+again. ``.ci/run`` passed 11 of 11 steps from a fresh clone of 5b78d40, the
+release notes' commit, with an empty ``HOME`` in 10 min 28 s.
