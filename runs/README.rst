@@ -81,6 +81,8 @@ Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Re
 31   bdf34f6  1 GHz rec.   +25.4   0        +8.0   -         0    18880       ``31``
 31   68efbd6  1 GHz ECO    +21.8   0        +8.0   -         0    18880       ``31``
 31   6eedef3  rq8 DRC      -       -        -      -         0    -           ``31``
+31   6eedef3  rel. start   +28.5   0        +7.6   -         0    18218       ``31``
+31   a66b08d  rel. start   -       -        -      -         -    -           ``31``
 32   60171fe  release      +28.5   0        +7.6   -         0    18218       ``32``
 32   60171fe  ECO          +30.0   0        +7.6   -         0    18218       ``32``
 32   60171fe  1 GHz        +25.4   0        +8.0   -         0    18880       ``32``
