@@ -79,6 +79,7 @@ Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Re
 30   273ef94  release      +28.5   0        +7.6   -         0    -           ``30``
 30   273ef94  ECO          +30.0   0        +7.6   -         0    -           ``30``
 31   bdf34f6  1 GHz rec.   +25.4   0        +8.0   -         0    18880       ``31``
+31   bdf34f6  1 GHz fail   -       -        -      -         -    -           ``31``
 31   68efbd6  1 GHz ECO    +21.8   0        +8.0   -         0    18880       ``31``
 31   6eedef3  rq8 DRC      -       -        -      -         0    -           ``31``
 31   6eedef3  rel. start   +28.5   0        +7.6   -         0    18218       ``31``
