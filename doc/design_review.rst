@@ -161,6 +161,63 @@ revisions. Cases Q1 to Q10 are its findings.
      - The outline is set again from the frozen netlist with a goal on the die area, and the four-lane netlists are checked against release 1.3's checksums
      - ``make netlist-unchanged`` at both grades; the layout check's utilization
 
+Core resets of the inter-edge link and the status
+-------------------------------------------------
+
+The mend of two faults at a core reset was read in the same way, with the
+requirements and the changed chapters only: a stale inter-edge burst that
+paired with a new inter macroblock (T0), and a count that a read could take
+bit by bit as the reset cleared it (T1). The reader worked both through the
+RTL cycle by cycle at both grades. Cases T2 to T6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T0
+     - After a core reset the sender still holds bursts of dropped inter macroblocks, up to one for every ``seq``, so a stale burst matches a new header's ``seq`` and its edges predict the next intra macroblock
+     - serious
+     - The sender keeps three rules that need no knowledge of the reset, and IMR takes and discards every beat from the reset until the first kept inter header is in its link register
+     - ``stale_lead``, ``stale_picture`` and ``stale_held``, which fail on the RTL before the mend
+   * - T1
+     - ``MB_COUNT`` 5 (Gray 0111) cleared in one edge is read as 6 or 7 when the synchronizer takes the bits apart
+     - low
+     - A level raised at the reset's first edge zeroes the status on the fabric side, and the crossing's registers hold until it has crossed
+     - the crossing's unit bench (``periph_cross_tb``), whose synchronizer takes each changed bit at once or one edge late, which fails on the RTL before the mend
+   * - T2
+     - The level fell three ``clk`` cycles after the cleared count loaded, less than one ``hclk`` period plus the one ``clk`` period by which the crossing's delays may differ, so at 1 GHz a late count bit read as 7
+     - moderate
+     - The level falls five cycles after the load, and the load comes at least four cycles after the level rises
+     - ``periph_cross_tb``; the margins are derived in the specification (Clocks)
+   * - T3
+     - The bounds of the zero window did not count the crossing's delay or the bypassed synchronizer in ``test_mode``
+     - low
+     - The bounds are given for a read's data phase, 2 ``clk`` + 3 ``hclk`` after ``rst_n`` falls to 8 ``clk`` + 1 ``hclk`` after the reset ends
+     - ``periph_cross_tb``
+   * - T4
+     - ``busy`` falls in the cycle that ``src_err`` rises, and a read sees both high, which the core never had at once
+     - low
+     - None in the logic: the bits are separate flags, and the interface chapter says that each bit, not their combination, is one that the core has had
+     - reasoning only
+   * - T5
+     - A sender that makes a dropped header's edges late could send a later header of the same ``seq`` before that burst exists, which would then pair with it
+     - moderate
+     - The third rule counts every burst of an earlier header that can still be presented, not only those waiting
+     - ``stale_lead`` (the sender holds a header behind a stale burst of its ``seq``)
+   * - T6
+     - At power-up with ``hresetn`` released before ``clk`` runs, the status reads undefined values
+     - low
+     - None in the logic: the interface chapter states that the status is defined once ``clk`` has had an edge with ``rst_n`` low
+     - reasoning only
+
+The reader also found that the QP of a fetch could change after a core reset
+while the fabric side still took the abandoned request. Its answer was never
+used, but the QP that crosses is now loaded only as a request is raised.
+
 Points left open by the review
 ------------------------------
 

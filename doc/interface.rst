@@ -80,7 +80,7 @@ Bits        Field       Meaning
 127:122     reserved    zero
 ==========  ==========  ======================================================
 
-A mode above 34 is taken as 34, and a QP above 51 as 51.
+A ``mode`` or ``cmode`` above 34 is taken as 34, and a QP above 51 as 51.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -95,15 +95,18 @@ Each of these sets the sticky source framing error (``STATUS.src_err``):
 
 After a core reset, every macroblock is dropped, without an error, until a
 header with ``pic_start`` set. The macroblock position count restarts there.
+The framing errors apply to macroblocks dropped after a core reset as well.
 
 Acceptance
 ~~~~~~~~~~
 
 The two source buffers hold eight macroblocks each, even macroblocks (in
 arrival order, intra and inter alike) in one and odd in the other, so up to
-16 macroblocks wait. ``src_ready`` is low while the buffer that the next beat
-goes to is full, and in any cycle where the engine reads that buffer: the
-engine's read always wins, and the beat waits at the port.
+16 macroblocks wait. ``src_ready`` is low while the two buffers hold 16
+complete macroblocks, and in any cycle where the engine reads the buffer that
+the next beat goes to. In the cycle in which the 16th macroblock is completed
+the port still takes one beat, the next header, which waits in the port's
+register until a slot frees.
 
 Inter-edge link
 ---------------
@@ -121,19 +124,40 @@ Beat  Contents
 3     Cb right column in bits 63:0, Cr right column in bits 127:64
 ====  ========================================================================
 
-IMR takes inter-edge beats only when the engine has reached an inter
-macroblock, in processing order, and waits for its edges. A burst whose
-``iedge_seq`` differs from that header's ``seq`` is taken and discarded,
-without an error, and IMR waits for the next one. This pairs the edges with
-their macroblock again after a core reset, when the sender may still offer
-the edges of macroblocks that the reset dropped. The sender must not run more
-than 15 inter macroblocks ahead of IMR.
+The sender of the bursts keeps three rules, which need no knowledge of IMR's
+resets:
+
+* the first beat of a burst is presented no earlier than the cycle after the
+  edge at which the source link takes the macroblock's header;
+* bursts are presented in the order of their headers, four beats each, and
+  a burst may be left out only before its first beat is presented;
+* no inter header is sent while a burst of an earlier inter header with the
+  same ``seq`` is partly taken or can still be presented.
+
+The last rule lets the sender run up to 15 inter macroblocks ahead of IMR.
+
+IMR takes inter-edge beats when the engine has reached an inter macroblock,
+in processing order, and waits for its edges. A burst whose ``iedge_seq``
+differs from that header's ``seq`` is taken and discarded, without an error,
+and IMR waits for the next one.
+
+After a core reset the sender can still hold the bursts of macroblocks that
+the reset dropped, and of those that IMR drops until the next picture start.
+IMR takes and discards every beat presented, without an error, until the
+source link takes the header of the first inter macroblock that IMR keeps. A
+beat presented when the synchronized reset ends is taken at the second
+rising edge of ``clk`` after it, and the beats after it one in every two
+cycles. The bursts still waiting ahead of that macroblock's own burst carry
+another ``seq``, by the last rule, and are discarded when the engine reaches
+it.
 
 A burst with an ``iedge_first`` before its fourth beat, or a beat without
 ``iedge_first`` after the fourth, sets the sticky inter-edge framing error
-(``STATUS.iedge_err``). IMR then discards beats up to the next
-``iedge_first``. After a core reset it discards beats up to the next
-``iedge_first`` without an error.
+(``STATUS.iedge_err``). An ``iedge_first`` before the fourth beat starts a
+new burst, and after a beat without ``iedge_first`` IMR discards beats up to
+the next ``iedge_first``. After a core reset it discards beats up to the next
+``iedge_first`` without an error, also those of a burst whose first beats
+the discard state took.
 
 Levels link
 -----------
@@ -162,7 +186,8 @@ complement value:
 1. each coded luma block in block order: four beats, beat j holding scan
    positions ``4j`` to ``4j+3``, position ``4j+i`` at bits ``16i+15:16i``;
 2. the Cb DC levels when the Cb DC flag is set: one beat, in the order of
-   the Processing chapter; then the Cr DC levels likewise;
+   the Processing chapter, level ``i`` of that order at bits ``16i+15:16i``;
+   then the Cr DC levels likewise;
 3. each chroma block whose AC flag is set (Cb blocks 0 to 3, then Cr): four
    beats as for luma, with position 0 zero.
 
@@ -191,7 +216,8 @@ AHB-Lite registers
 The slave decodes ``haddr[11:2]`` and treats every access as a 32-bit access
 of that word, whatever ``hsize`` says. It inserts no wait state, except after
 a fabric reset (below). An address outside the map gets a two-cycle ERROR
-response; a read of it returns zero and a write changes nothing.
+response; a read of it returns zero and a write changes nothing. A write to
+a read-only register is answered OKAY and changes nothing.
 
 =====================  ====  ==========  ======================================
 Address                Acc.  Reset       Register
@@ -219,6 +245,16 @@ whose processing has ended (for an intra one, once its last output beat is
 written into the output buffers), modulo 65536. The three status values are
 sampled from the core domain and may lag it by a few ``hclk`` cycles. After
 the last macroblock of a stream they settle within 10 ``hclk`` cycles.
+
+``MB_COUNT`` crosses in Gray code, so a read returns a count that the core
+has had. The three bits of ``STATUS`` cross separately, so each bit read is
+one that the core has had, but two bits that change in the same cycle can be
+read one before the other. A core reset clears the status in the core in one step. So that a
+read never mixes bits from before and after that step, a read whose data
+phase lies from 2 ``clk`` + 3 ``hclk`` cycles after ``rst_n`` falls until
+8 ``clk`` + 1 ``hclk`` cycles after the synchronized core reset ends returns
+0 for ``STATUS`` and ``MB_COUNT``, and one before or after that returns a
+value that the core has had.
 
 Configuration fetch
 ~~~~~~~~~~~~~~~~~~~
@@ -250,9 +286,9 @@ Answer held and stored                      2 ``clk``
 
 The registers are therefore read at most 2 ``clk`` + 5 ``hclk`` cycles after
 the header is written (14.9 ns with the specified clocks), and the answer is
-stored at most 8 ``clk`` + 5 ``hclk`` cycles after it (21.9 ns, 18 ``clk``
+stored at most 8 ``clk`` + 5 ``hclk`` cycles after it (21.9 ns, 19 ``clk``
 cycles). The store waits while the engine reads the same source buffer, which
-adds up to 8 ``clk`` cycles (26 in all). A write to ``QP_OFFSET`` or a table
+adds up to 8 ``clk`` cycles (27 in all). A write to ``QP_OFFSET`` or a table
 entry that takes effect after the read bound is not seen by the fetch. One
 that meets the fetch may be seen by it or not, and the order is free.
 
@@ -291,7 +327,9 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain. With ``test_mode`` high the synchronizers
-are bypassed.
+are bypassed, and a reset must be held low over at least one rising edge of
+its domain's clock. At power-up ``STATUS`` and ``MB_COUNT`` are defined once
+``clk`` has had a rising edge with ``rst_n`` low.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -311,7 +349,9 @@ The registers return to their reset values. ``hreadyout`` is high while
 ``hresetn`` is low. A transfer started while the synchronized reset is still
 asserted, in the first cycles after ``hresetn`` rises, is held with
 ``hreadyout`` low until the registers can take it, and then completes as
-usual: a write takes effect and a read returns the register. The core goes on
+usual: a write takes effect and a read returns the register. ``STATUS`` and
+``MB_COUNT`` read 0 until the status has passed its synchronizers again, at
+most 5 ``hclk`` cycles after ``hresetn`` rises. The core goes on
 with macroblocks whose fetch has ended, and a fetch waits until the fabric has
 left reset. It then returns the reset values, or those of a write that reached
 the registers before it read them. A fetch cut by the fabric reset is answered

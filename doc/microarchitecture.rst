@@ -164,6 +164,15 @@ The edge store then reads the three corner samples of its column, raises
 rows into the line memories and the right columns into the left-column
 registers. The macroblock is popped in the cycle after the last beat.
 
+After a core reset the edge store is in its discard state. ``src_ingest``
+raises ``inter_kept`` while its link register holds the header of an inter
+macroblock that is kept, and the discard state ends at the next edge. Until
+then every beat presented is taken and dropped: a beat seen in cycle ``t``
+sets the registered ``flush_take``, which is ``iedge_ready`` in cycle
+``t + 1``, and is cleared after one cycle. Because a burst cannot be
+presented before the cycle in which its header is in the link register, no
+burst of a kept macroblock is dropped.
+
 Chroma slot table
 -----------------
 

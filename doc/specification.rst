@@ -60,7 +60,17 @@ configuration fetch (a four-phase handshake through two-flop synchronizers,
 with the answer held in a register that does not change while the
 acknowledge is high) and the status (levels through two-flop synchronizers,
 the macroblock count in Gray code). Both are bounded in the constraints by a
-maximum delay of one ``clk`` period, without clock latency.
+maximum delay of one ``clk`` period, without clock latency. The QP that
+crosses is loaded as a request is raised and has no reset, so a core reset
+cannot change it while the fabric side may still take an abandoned request.
+A core reset clears the status in one step, which the synchronizers could
+take bit by bit. The core therefore raises a level (``status_clear``) at the
+reset's first edge that zeroes the status on the fabric side, holds the
+registers of the crossing until three cycles after the reset ends, and
+lowers the level five cycles after they have loaded the cleared values.
+Each margin, at least four and five ``clk`` cycles, exceeds one ``hclk``
+period plus the one ``clk`` period by which the crossing's delays may differ,
+at either grade.
 
 Timing is signed off at SS (0.63 V, 100 C) with maximum RC for setup and at
 FF with minimum RC for hold as well, with 5% on-chip variation, 35 ps of

@@ -40,6 +40,7 @@ module cfg_cdc (
   logic        ack_core;
   logic        ack_fabric;
   logic [3:0]  settle_core;
+  logic [5:0]  request_qp;
 
   sync_2ff u_ack_sync (
     .clk   (clk),
@@ -88,6 +89,14 @@ module cfg_cdc (
           end
         end
       endcase
+    end
+  end
+
+  // the QP that crosses is loaded only as a request is raised and has no
+  // reset, so it holds while the fabric may still take an abandoned request's
+  always_ff @(posedge clk) begin
+    if (core_state == CORE_IDLE && fetch_req && !ack_core) begin
+      request_qp <= fetch_qp;
     end
   end
 
@@ -147,7 +156,7 @@ module cfg_cdc (
   // the QP is taken only once the synchronized request shows it has settled
   always_ff @(posedge gclk) begin
     if (request_fabric && settled && !ack_fabric && !qp_held) begin
-      qp_fabric <= fetch_qp;
+      qp_fabric <= request_qp;
     end
   end
 
@@ -206,27 +215,47 @@ module cfg_cdc (
   end
 
   // status towards the fabric
+  // a core reset clears the count and the flags in one edge, which the
+  // synchronizers could take bit by bit. The fabric side is told first and
+  // shows zero from then until the cleared values have crossed.
+  logic [3:0]  clear_count;
+  logic        status_clear;
+  logic        status_hold;
   logic [15:0] count_gray;
-  logic [15:0] count_gray_fabric;
+  logic [2:0]  status_core;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_gray <= '0;
-    end else begin
-      count_gray <= st_mb_count ^ (st_mb_count >> 1);
+      clear_count  <= '0;
+      status_clear <= 1'b1;
+    end else if (status_clear) begin
+      clear_count <= clear_count + 4'd1;
+      if (clear_count == 4'd8) begin
+        status_clear <= 1'b0;
+      end
     end
   end
 
-  // busy is an OR of several units, so it is registered before it crosses
-  logic [2:0] status_core;
+  assign status_hold = status_clear && (clear_count < 4'd3);
 
+  // busy is an OR of several units, so it is registered before it crosses
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_core <= '0;
-    end else begin
+    if (!status_hold) begin
+      count_gray  <= st_mb_count ^ (st_mb_count >> 1);
       status_core <= {st_iedge_err, st_src_err, st_busy};
     end
   end
+
+  logic        clear_fabric;
+  logic [2:0]  status_fabric;
+  logic [15:0] count_gray_fabric;
+
+  sync_2ff u_clear_sync (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (status_clear),
+    .q     (clear_fabric)
+  );
 
   sync_2ff #(
     .WIDTH (3)
@@ -234,7 +263,7 @@ module cfg_cdc (
     .clk   (hclk),
     .rst_n (hrst_n),
     .d     (status_core),
-    .q     ({hst_iedge_err, hst_src_err, hst_busy})
+    .q     (status_fabric)
   );
 
   sync_2ff #(
@@ -246,9 +275,11 @@ module cfg_cdc (
     .q     (count_gray_fabric)
   );
 
+  assign {hst_iedge_err, hst_src_err, hst_busy} = clear_fabric ? 3'b000 : status_fabric;
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      hst_mb_count[i] = ^(count_gray_fabric >> i);
+      hst_mb_count[i] = !clear_fabric && ^(count_gray_fabric >> i);
     end
   end
 

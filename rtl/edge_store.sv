@@ -32,6 +32,7 @@ module edge_store (
   input  logic         es_inter_start,
   input  logic [3:0]   es_inter_seq,
   output logic         es_inter_done,
+  input  logic         inter_kept,
 
   // inter-edge link
   input  logic         iedge_valid,
@@ -60,6 +61,8 @@ module edge_store (
   logic         take;
   logic         take_match;
   logic [1:0]   take_beat;
+  logic         flushing;
+  logic         flush_take;
 
   logic [127:0] luma_row;
   logic [127:0] luma_col;
@@ -100,7 +103,8 @@ module edge_store (
 
   // clock gate
   assign active = es_fetch | fetch_row | fetch_right | es_store | es_lwr | es_cwr | es_sel_en
-                | es_inter_start | inter_corner | es_inter_done | (waiting & iedge_valid);
+                | es_inter_start | inter_corner | es_inter_done | (waiting & iedge_valid)
+                | (flushing & (iedge_valid | inter_kept)) | flush_take;
 
   clock_gate u_cg (
     .clk     (clk),
@@ -118,7 +122,7 @@ module edge_store (
   assign cwr_block = es_cwr_blk[1:0];
 
   // inter-edge link
-  assign iedge_ready = rst_n & waiting;
+  assign iedge_ready = rst_n & (waiting | flush_take);
   assign take        = iedge_valid & waiting;
   assign take_beat   = iedge_first ? 2'd0 : beat;
   assign take_match  = take & (iedge_first ? (iedge_seq == es_inter_seq) : (in_sync & (beat != 2'd0) & seq_match));
@@ -229,6 +233,22 @@ module edge_store (
           end
         end
       end
+    end
+  end
+
+  // discard after a core reset
+  // the sender can still hold bursts of dropped macroblocks. Every beat is
+  // discarded until the first kept inter header is in the link register,
+  // before which no burst of a kept macroblock can be presented. The ready is
+  // registered, so a beat is judged in the cycle before it is taken.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      flushing   <= 1'b1;
+      flush_take <= 1'b0;
+    end else begin
+      if (inter_kept)
+        flushing <= 1'b0;
+      flush_take <= flushing && !inter_kept && iedge_valid && !flush_take;
     end
   end
 

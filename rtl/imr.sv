@@ -91,6 +91,7 @@ module imr #(
   logic         mb_top;
   logic [43:0]  mb_cfg;
   logic         mb_pop;
+  logic         inter_kept;
   logic         blk_rd_en;
   logic [4:0]   blk_rd_idx;
   logic [127:0] blk_rd_data;
@@ -118,6 +119,7 @@ module imr #(
     .mb_top      (mb_top),
     .mb_cfg      (mb_cfg),
     .mb_pop      (mb_pop),
+    .inter_kept  (inter_kept),
     .blk_rd_en   (blk_rd_en),
     .blk_rd_idx  (blk_rd_idx),
     .blk_rd_data (blk_rd_data),
@@ -440,6 +442,7 @@ module imr #(
     .es_inter_start (es_inter_start),
     .es_inter_seq   (es_inter_seq),
     .es_inter_done  (es_inter_done),
+    .inter_kept     (inter_kept),
     .iedge_valid    (iedge_valid),
     .iedge_ready    (iedge_ready),
     .iedge_first    (iedge_first),

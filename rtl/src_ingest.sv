@@ -26,6 +26,9 @@ module src_ingest (
   output logic [43:0]  mb_cfg,
   input  logic         mb_pop,
 
+  // the link register holds the header of an inter macroblock that is kept
+  output logic         inter_kept,
+
   // engine block read
   input  logic         blk_rd_en,
   input  logic [4:0]   blk_rd_idx,
@@ -136,6 +139,7 @@ module src_ingest (
 
   assign is_header   = link_first;
   assign keep_header = synced || hdr_pic_start;
+  assign inter_kept  = link_valid && is_header && !hdr_intra && keep_header;
 
   always_comb begin
     if (is_header) begin

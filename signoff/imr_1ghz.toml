@@ -76,12 +76,17 @@ reason = "four-phase request and acknowledge of the configuration fetch"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.count_gray"]
-reason = "the macroblock count crosses in Gray code"
+reason = "the macroblock count crosses in Gray code. At a core reset it holds from the first reset edge until three cycles after the reset ends, while status_clear, raised at that first edge, zeroes it on the fabric side until five cycles after it loads the cleared count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.status_clear"]
+reason = "a level from one register of the core domain that zeroes the synchronized status on the fabric side around a core reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.status_core"]
-reason = "busy and the sticky errors cross as levels, each from one register of the core domain"
+reason = "busy and the sticky errors cross as levels, each from one register of the core domain, held and zeroed at a core reset as the count is"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,8 +95,8 @@ reason = "the answer holds still while the acknowledge is high, and the core tak
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_src_ingest.fetch_qp"]
-reason = "the QP holds still while the request is high, and the fabric takes it only after its synchronized request"
+from = ["u_cfg_cdc.request_qp"]
+reason = "the QP is loaded as the request rises and holds still until the next request, and the fabric takes it only after its synchronized request. It has no reset, so a core reset that drops the request does not change it"
 
 [power]
 mode = "func"

@@ -22,6 +22,7 @@ module periph_ingest_tb;
   logic         mb_top;
   logic [43:0]  mb_cfg;
   logic         mb_pop;
+  logic         inter_kept;
   logic         blk_rd_en;
   logic [4:0]   blk_rd_idx;
   logic [127:0] blk_rd_data;
