@@ -652,8 +652,21 @@ class Imr:
         self.lambda_rq = list(LAMBDA_RQ_RESET)
 
     def core_reset(self):
-        """Drop everything until a header with pic_start."""
+        """Drop everything until a header with pic_start.
+
+        IMR discards every inter-edge beat presented from here until the first
+        inter header that it keeps is taken. The model discards every burst that
+        the sender holds or queues in that time. A burst with that header's seq
+        holds the header back until it is gone, and any other one still waiting
+        would be discarded for its seq later, so the pairing is the same.
+        """
         self.started = False
+        self.flushing = True
+        self.edge_beats = []
+        self.waiting_inter = []
+        self.in_sync = False
+        self.edge_beat = 0
+        self.iedge_err = False
         self.mb_x = 0
         self.mb_y = 0
         self.mb_count = 0
@@ -712,27 +725,80 @@ class Imr:
             self.mb_y += 1
         return True
 
-    def macroblock(self, header, beats):
-        """Levels beats [(first, last, data)] and reconstruction beats [(last, data)] of one macroblock."""
+    def macroblock(self, header, beats=None):
+        """Levels beats [(first, last, data)] and reconstruction beats [(last, data)] of one macroblock.
+
+        beats are the 24 sample beats of an intra macroblock; an inter macroblock
+        takes its edges from the bursts of the inter-edge link.
+        """
         fields = unpack_header(header)
         if not self.advance(fields):
             self.last = None
             return [], []
         x = self.mb_x
         width = fields["width_m1"] + 1
+        self.mb_count = (self.mb_count + 1) & 0xFFFF
+        if not fields["intra"]:
+            self.flushing = False
+            self.waiting_inter.append((x, fields["seq"]))
+            self.last = {"x": x, "y": self.mb_y, "intra": 0, "seq": fields["seq"]}
+            return [], []
+        self.pair_inter()
         self.left_exists = x > 0
         self.up_exists = self.mb_y > 0
         self.upright_exists = self.mb_y > 0 and x < width - 1
         self.upleft_exists = self.left_exists and self.up_exists
-        self.mb_count = (self.mb_count + 1) & 0xFFFF
-        if fields["intra"]:
-            return self.intra(fields, beats)
-        self.inter(beats)
-        return [], []
+        return self.intra(fields, beats)
 
-    def store_edges(self, luma_bottom, luma_right, cb_bottom, cb_right, cr_bottom, cr_right, modes):
+    # inter-edge link
+
+    def burst(self, beats, seq, firsts=None):
+        """The sender queues a burst, every beat carrying seq; firsts overrides the iedge_first flags."""
+        if firsts is None:
+            firsts = [int(i == 0) for i in range(len(beats))]
+        if self.flushing:
+            return
+        for first, data in zip(firsts, beats):
+            self.edge_beats.append((first, seq & 15, data))
+
+    def take_edges(self, seq):
+        """Beats taken for an inter macroblock until a whole burst with its seq; the four beats."""
+        taken = [None] * 4
+        match = False
+        while self.edge_beats:
+            first, beat_seq, data = self.edge_beats.pop(0)
+            if first:
+                if self.in_sync and self.edge_beat != 0:
+                    self.iedge_err = True
+                self.in_sync = True
+                match = beat_seq == seq
+                if match:
+                    taken[0] = data
+                self.edge_beat = 1
+            elif self.in_sync:
+                if self.edge_beat == 0:
+                    self.iedge_err = True
+                    self.in_sync = False
+                    continue
+                if match:
+                    taken[self.edge_beat] = data
+                self.edge_beat = (self.edge_beat + 1) & 3
+                if match and self.edge_beat == 0:
+                    return taken
+        raise ValueError("no burst with seq %d reaches the inter macroblock" % seq)
+
+    def pair_inter(self):
+        """Inter macroblocks ahead of an intra one, in order, each with the burst that it takes.
+
+        Edges are paired only when an intra macroblock needs them, so a core reset
+        drops inter macroblocks still waiting, whose bursts are then discarded.
+        """
+        for x, seq in self.waiting_inter:
+            self.inter(x, self.take_edges(seq))
+        self.waiting_inter = []
+
+    def store_edges(self, x, luma_bottom, luma_right, cb_bottom, cb_right, cr_bottom, cr_right, modes):
         """Neighbour state after a macroblock."""
-        x = self.mb_x
         self.corner = (self.line_luma[x][15], self.line_cb[x][7], self.line_cr[x][7])
         self.line_luma[x] = list(luma_bottom)
         self.line_cb[x] = list(cb_bottom)
@@ -742,16 +808,15 @@ class Imr:
         self.left_cr = list(cr_right)
         self.left_modes = modes
 
-    def inter(self, beats):
-        """Take the edges of an inter macroblock."""
+    def inter(self, x, beats):
+        """Edges of an inter macroblock from its four burst beats."""
         luma_bottom = unpack_samples(beats[0], 16)
         luma_right = unpack_samples(beats[1], 16)
         cb_bottom = unpack_samples(beats[2], 8)
         cr_bottom = unpack_samples(beats[2] >> 64, 8)
         cb_right = unpack_samples(beats[3], 8)
         cr_right = unpack_samples(beats[3] >> 64, 8)
-        self.last = {"x": self.mb_x, "y": self.mb_y, "intra": 0}
-        self.store_edges(luma_bottom, luma_right, cb_bottom, cb_right, cr_bottom, cr_right, None)
+        self.store_edges(x, luma_bottom, luma_right, cb_bottom, cb_right, cr_bottom, cr_right, None)
 
     def luma_neighbours(self, picture, blk):
         """(above8, left4, corner, above_ok, left_ok, corner_ok) of luma block blk."""
@@ -928,7 +993,7 @@ class Imr:
             "modes": modes, "cmode": cmode, "candidates": candidates_seen,
             "chroma_candidates": chroma_list, "luma_levels": luma_final, "cbf": cbf, "ac": ac_flags, "dc": dc_flags,
         }
-        self.store_edges(luma_bottom, luma_right, cb_bottom, cb_right, cr_bottom, cr_right, right_modes)
+        self.store_edges(x, luma_bottom, luma_right, cb_bottom, cb_right, cr_bottom, cr_right, right_modes)
         return levels, reconstruction
 
 
@@ -945,10 +1010,10 @@ def selftest(count=2000, seed=1):
         header = pack_header([rng.randrange(35) for _ in range(16)], rng.randrange(35),
                              rng.randrange(52), width_m1, int(n == 0), int(intra), n & 15)
         if intra:
-            beats = [pack_block([rng.randrange(256) for _ in range(16)]) for _ in range(24)]
+            model.macroblock(header, [pack_block([rng.randrange(256) for _ in range(16)]) for _ in range(24)])
         else:
-            beats = [rng.getrandbits(128) for _ in range(4)]
-        model.macroblock(header, beats)
+            model.macroblock(header)
+            model.burst([rng.getrandbits(128) for _ in range(4)], n & 15)
     elapsed = time.time() - start
     print("%d macroblocks in %.1f s" % (count, elapsed))
 

@@ -12,6 +12,10 @@ module imr_tb;
   localparam int MB_CYCLES_MAX = 420;
   localparam int LOOP_CYCLES_MAX = 24;
 
+  // after a core reset a presented inter-edge beat is discarded within two cycles, once the
+  // two synchronizer stages have let the reset go
+  localparam int DISCARD_WAIT_MAX = 4;
+
   // the specification's bound on the register read of a fetch, from its header in the source buffer
   localparam int FETCH_READ_CLK_CYCLES = 2;
   localparam int FETCH_READ_HCLK_CYCLES = 5;
@@ -41,6 +45,7 @@ module imr_tb;
   localparam int OP_FABRIC_RELEASE = 21;
   localparam int OP_FENCE_ARM = 22;
   localparam int OP_FENCE = 23;
+  localparam int OP_WAIT_IEDGE_READY = 24;
 
   // links
   localparam int LINK_SRC = 0;
@@ -136,13 +141,12 @@ module imr_tb;
   int src_jumped = 0;
   int iedge_index = 0;
   int iedge_gap = 0;
-  int iedge_taken = 0;
   int lvl_index = 0;
   int rec_index = 0;
 
   // run files
   logic [175:0] src_mem [SRC_MAX];
-  logic [159:0] iedge_mem [IEDGE_MAX];
+  logic [175:0] iedge_mem [IEDGE_MAX];
   logic [79:0]  lvl_mem [LVL_MAX];
   logic [143:0] rec_mem [REC_MAX];
   logic [127:0] cmd_mem [CMD_MAX];
@@ -179,7 +183,7 @@ module imr_tb;
     watchdog_cycles = longint'(meta_mem[5]);
     seed = int'(meta_mem[6]);
     src_gap = int'(src_mem[0][175:160]);
-    iedge_gap = int'(iedge_mem[0][159:144]);
+    iedge_gap = int'(iedge_mem[0][175:160]);
     void'($value$plusargs("seed=%d", seed));
     if (cmd_count == 0 || src_count > SRC_MAX || iedge_count > IEDGE_MAX || lvl_count > LVL_MAX ||
         rec_count > REC_MAX || cmd_count > CMD_MAX)
@@ -206,12 +210,17 @@ module imr_tb;
   bit finished = 1'b0;
   int command_index = 0;
 
+  int inter_held = -1;
+
   task automatic fail(input string message);
     if (!finished) begin
       finished = 1'b1;
       $display("BENCH FAIL at %0.3f ns, cycle %0d, command %0d: %s", $realtime, cycle, command_index, message);
-      $display("  level beats %0d of %0d, reconstruction beats %0d of %0d, source beats %0d of %0d",
-               lvl_index, lvl_count, rec_index, rec_count, src_index, src_count);
+      $display("  level beats %0d of %0d, reconstruction beats %0d of %0d, source beats %0d of %0d, edge beats %0d of %0d",
+               lvl_index, lvl_count, rec_index, rec_count, src_index, src_count, iedge_index, iedge_count);
+      if (inter_held >= 0)
+        $display("  the inter header at source beat %0d is held while a burst with its seq %0d waits",
+                 inter_held, src_mem[inter_held][121:118]);
       $finish;
     end
   endtask
@@ -281,6 +290,42 @@ module imr_tb;
     return int'(src_mem[index][159:144]);
   endfunction
 
+  // source beats taken, for the edge sender
+  bit src_sent [SRC_MAX];
+
+  function automatic bit header_taken(input int header);
+    return src_sent[header] || (src_valid && src_ready && src_index == header);
+  endfunction
+
+  function automatic bit inter_header(input int index);
+    return src_mem[index][128] && !src_mem[index][117];
+  endfunction
+
+  // edge sender state, kept by its driver below
+  int iedge_drop_below = 0;
+  bit iedge_started = 1'b0;
+
+  function automatic int edge_header(input int index);
+    return int'(iedge_mem[index][159:144]);
+  endfunction
+
+  function automatic bit edge_dropped(input int index);
+    return edge_header(index) < iedge_drop_below && !(iedge_started && edge_header(index) == edge_header(iedge_index));
+  endfunction
+
+  // a burst of a taken header, with the given seq, still waits at the edge sender or is partly taken
+  function automatic bit seq_waiting(input logic [3:0] seq, input int header);
+    int start;
+    start = iedge_index + int'(iedge_valid && iedge_ready);
+    for (int index = start; index < iedge_count; index++) begin
+      if (edge_header(index) >= header)
+        break;
+      if (header_taken(edge_header(index)) && !edge_dropped(index) && iedge_mem[index][135:132] == seq)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     int index;
     int gap;
@@ -292,6 +337,7 @@ module imr_tb;
       if (src_valid && src_ready) begin
         if (!rst_n)
           fail("source beat taken while rst_n is low");
+        src_sent[index] <= 1'b1;
         index++;
         present = 1'b0;
         gap = index < src_count ? int'(src_mem[index][175:160]) : 0;
@@ -306,9 +352,15 @@ module imr_tb;
         if (gap > 0)
           gap--;
         else if (src_barrier(index) <= released_barrier && !stalled(LINK_SRC)) begin
-          present = 1'b1;
-          src_first <= src_mem[index][128];
-          src_data <= src_mem[index][127:0];
+          // an inter header waits while a burst with its seq is still at the edge sender
+          if (inter_header(index) && seq_waiting(src_mem[index][121:118], index)) begin
+            inter_held <= index;
+          end else begin
+            present = 1'b1;
+            inter_held <= -1;
+            src_first <= src_mem[index][128];
+            src_data <= src_mem[index][127:0];
+          end
         end
       end
       src_index <= index;
@@ -338,27 +390,45 @@ module imr_tb;
   end
 
   // inter-edge driver
+  // the bursts of a header follow its take at the source port, from the next cycle on. Bursts of
+  // headers that the source skipped at a restart are never sent.
   always @(posedge clk) begin
     int index;
     int gap;
+    int header;
     bit present;
+    bit started;
     if (running && !finished) begin
       index = iedge_index;
       gap = iedge_gap;
       present = iedge_valid;
+      started = iedge_started;
       if (iedge_valid && iedge_ready) begin
         if (!rst_n)
           fail("inter-edge beat taken while rst_n is low");
-        iedge_taken <= iedge_taken + 1;
         index++;
         present = 1'b0;
-        gap = index < iedge_count ? int'(iedge_mem[index][159:144]) : 0;
+        if (index < iedge_count && edge_header(index) != edge_header(index - 1))
+          started = 1'b0;
+        gap = index < iedge_count ? int'(iedge_mem[index][175:160]) : 0;
       end
+
+      // bursts dropped at a reset or of skipped headers
+      while (!started && index < iedge_count &&
+             (edge_header(index) < iedge_drop_below ||
+              (edge_header(index) < src_index && !src_sent[edge_header(index)]))) begin
+        header = edge_header(index);
+        while (index < iedge_count && edge_header(index) == header)
+          index++;
+        gap = index < iedge_count ? int'(iedge_mem[index][175:160]) : 0;
+      end
+
       if (!present && index < iedge_count) begin
         if (gap > 0)
           gap--;
-        else if (!stalled(LINK_IEDGE)) begin
+        else if ((started || header_taken(edge_header(index))) && !stalled(LINK_IEDGE)) begin
           present = 1'b1;
+          started = 1'b1;
           iedge_first <= iedge_mem[index][128];
           iedge_seq <= iedge_mem[index][135:132];
           iedge_data <= iedge_mem[index][127:0];
@@ -367,6 +437,33 @@ module imr_tb;
       iedge_index <= index;
       iedge_gap <= gap;
       iedge_valid <= present;
+      iedge_started <= started;
+    end
+  end
+
+  // discard after a core reset
+  // every beat presented from a core reset until the take of the first inter header that IMR
+  // keeps, the first one at or after a pic_start header, must be taken
+  bit discarding = 1'b1;
+  bit picture_started = 1'b0;
+  int discard_wait = 0;
+
+  always @(posedge clk) begin
+    if (running && !finished) begin
+      if (discarding && rst_n && iedge_valid && !iedge_ready) begin
+        discard_wait++;
+        if (discard_wait > DISCARD_WAIT_MAX)
+          fail($sformatf("inter-edge beat %0d (seq %0d) waited %0d cycles after a core reset, before any kept inter header, without being taken",
+                         iedge_index, iedge_seq, discard_wait));
+      end else begin
+        discard_wait = 0;
+      end
+      if (src_valid && src_ready && src_first) begin
+        if (src_data[116])
+          picture_started = 1'b1;
+        if (!src_data[117] && picture_started)
+          discarding = 1'b0;
+      end
     end
   end
 
@@ -548,7 +645,8 @@ module imr_tb;
   endtask
 
   // core reset, asserted and released between clk edges
-  task automatic core_reset(input int cycles, input logic [3:0] expect_valid);
+  // with drop set the edge sender drops its queued bursts, all but one whose beat it presents
+  task automatic core_reset(input int cycles, input logic [3:0] expect_valid, input bit drop);
     logic [3:0] seen;
     @(posedge clk);
     #(period_ns * 0.31);
@@ -558,6 +656,11 @@ module imr_tb;
     rst_n = 1'b0;
     $display("core reset %0d at cycle %0d: valid %b (rec, lvl, iedge, src), %0d level and %0d reconstruction beats taken, inter-edge beat %0d",
              core_resets + 1, cycle, seen, lvl_index, rec_index, iedge_index);
+    discarding = 1'b1;
+    picture_started = 1'b0;
+    discard_wait = 0;
+    if (drop)
+      iedge_drop_below = src_index;
     era++;
     core_resets++;
     reset_between = 1'b1;
@@ -701,7 +804,7 @@ module imr_tb;
           while (!finished && (lvl_index < int'(revision == "" ? a : c) || rec_index < int'(b))) @(posedge clk);
         OP_STALL: stall_level[a[1:0]] = int'(b);
         OP_HOLD: hold[a[1:0]] = b[0];
-        OP_CORE_RESET: core_reset(int'(a), b[3:0]);
+        OP_CORE_RESET: core_reset(int'(a), b[3:0], c[0]);
         OP_FABRIC_RESET: fabric_reset(int'(a), b[11:0], c);
         OP_WAIT_IDLE: begin
           start = hcycle;
@@ -712,7 +815,7 @@ module imr_tb;
         end
         OP_FIGURES: figures = 1'b1;
         OP_WAIT_SOURCE: while (!finished && src_index < int'(a)) @(posedge clk);
-        OP_WAIT_EDGES: while (!finished && iedge_taken < int'(a)) @(posedge clk);
+        OP_WAIT_EDGES: while (!finished && iedge_index < int'(a)) @(posedge clk);
         OP_TEST_MODE: test_mode = a[0];
         OP_FOREIGN_WAITS: foreign_waits = int'(a);
         OP_FABRIC_ASSERT: fabric_assert();
@@ -722,6 +825,7 @@ module imr_tb;
           fence_next = headers_seen;
         end
         OP_FENCE: fence(a);
+        OP_WAIT_IEDGE_READY: while (!finished && !iedge_ready) @(posedge clk);
         default: fail($sformatf("unknown command %0d", op));
       endcase
     end

@@ -36,6 +36,7 @@ FABRIC_ASSERT = 20
 FABRIC_RELEASE = 21
 FENCE_ARM = 22
 FENCE = 23
+WAIT_IEDGE_READY = 24
 
 SRC, IEDGE, LVL, REC = 0, 1, 2, 3
 
@@ -72,6 +73,7 @@ class Case:
         self.model = model.Imr()
         self.eco_model = model.Imr(eco=True)
         self.src = []
+        self.header = 0
         self.iedge = []
         self.lvl = []
         self.rec = []
@@ -91,16 +93,21 @@ class Case:
     # traffic
 
     def source(self, first, data, gap=0):
+        if first:
+            self.header = len(self.src)
         self.src.append((gap, self.next_barrier, int(self.next_resume), first, data))
         self.next_barrier = 0
         self.next_resume = False
         self.cycles += gap + 2
 
     def edges(self, beats, seq, gap=0, firsts=None, gaps=None):
+        """A burst at the edge sender, sent after the last header."""
         gaps = gaps or [gap] + [0] * (len(beats) - 1)
+        firsts = firsts or [int(i == 0) for i in range(len(beats))]
         for i, beat in enumerate(beats):
-            first = int(i == 0) if firsts is None else firsts[i]
-            self.iedge.append((gaps[i], seq & 15, first, beat))
+            self.iedge.append((gaps[i], self.header, seq & 15, firsts[i], beat))
+        self.model.burst(beats, seq, firsts)
+        self.eco_model.burst(beats, seq, firsts)
         self.cycles += sum(gaps) + 8
 
     def expect(self, levels, reconstruction, eco_levels, eco_reconstruction):
@@ -141,11 +148,11 @@ class Case:
         beats = model.pack_inter_edges(*[[self.rng.randrange(256) for _ in range(count)]
                                          for count in (16, 16, 8, 8, 8, 8)])
         self.source(1, header, gap)
+        self.model.macroblock(header)
+        self.eco_model.macroblock(header)
         for extra, extra_seq, firsts in bursts or []:
             self.edges(extra, extra_seq, edge_gap, firsts)
         self.edges(beats, seq, edge_gap, gaps=gaps)
-        self.model.macroblock(header, beats)
-        self.eco_model.macroblock(header, beats)
         self.cycles += 100
         self.inter_count += 1
         return beats
@@ -201,9 +208,12 @@ class Case:
     def status(self, expected, mask=0x7):
         self.read(STATUS, expected, mask)
 
-    def core_reset(self, cycles=5, expect_valid=0):
-        """Core reset; the source restarts at the next beat written."""
-        self.command(CORE_RESET, cycles, expect_valid)
+    def core_reset(self, cycles=5, expect_valid=0, drop=False):
+        """Core reset; the source restarts at the next beat written.
+
+        With drop the edge sender drops the bursts that it holds, all but one it has begun to present.
+        """
+        self.command(CORE_RESET, cycles, expect_valid, int(drop))
         self.model.core_reset()
         self.eco_model.core_reset()
         self.era += 1
@@ -249,8 +259,8 @@ class Case:
 
         dump("src.hex", [(gap << 160) | (barrier << 144) | (resume << 129) | (first << 128) | data
                          for gap, barrier, resume, first, data in self.src], 44)
-        dump("iedge.hex", [(gap << 144) | (seq << 132) | (first << 128) | data
-                           for gap, seq, first, data in self.iedge], 40)
+        dump("iedge.hex", [(gap << 160) | (header << 144) | (seq << 132) | (first << 128) | data
+                           for gap, header, seq, first, data in self.iedge], 44)
         for suffix, levels, reconstruction in (("", self.lvl, self.rec), ("_eco", self.lvl_eco, self.rec_eco)):
             dump("lvl%s.hex" % suffix, [(era << 72) | (last << 65) | (first << 64) | data
                                         for era, first, last, data in levels], 20)
@@ -549,7 +559,7 @@ def framing():
     # long burst: the fifth beat is sent after the fourth
     spare = rng.getrandbits(128)
     case.inter(width)
-    case.iedge.append((0, (case.seq - 1) & 15, 0, spare))
+    case.edges([spare], case.seq - 1, firsts=[0])
     # burst of another macroblock
     wrong = [rng.getrandbits(128) for _ in range(4)]
     case.inter(width, bursts=[(wrong, (case.seq + 5) & 15, None)])
@@ -976,8 +986,123 @@ def mixture():
     return case
 
 
+def continued(beats):
+    """Blocks that repeat the right columns of an inter-edge burst along each row, so that
+    horizontal prediction from exactly those columns leaves no residual."""
+    luma = model.unpack_samples(beats[1], 16)
+    cb = model.unpack_samples(beats[3], 8)
+    cr = model.unpack_samples(beats[3] >> 64, 8)
+    blocks = []
+    for blk in range(16):
+        _, by = model.block_offset(blk)
+        blocks.append([luma[by + y] for y in range(4) for _ in range(4)])
+    for column in (cb, cr):
+        for cblk in range(4):
+            blocks.append([column[4 * (cblk >> 1) + y] for y in range(4) for _ in range(4)])
+    return blocks
+
+
+def picture_after_reset(case, stale, inter_first=False):
+    """An intra picture start, an inter macroblock with the seq of the stale burst, and an intra
+    macroblock predicted from the inter one's edges, which differ from the stale burst's; with
+    inter_first the inter macroblock starts the picture."""
+    rng = case.rng
+    width = 4
+    if not inter_first:
+        case.intra(width, 30, mixed(rng), pic_start=True)
+    before = copy.deepcopy(case.model)
+    header = len(case.src)
+    own = case.inter(width, pic_start=inter_first)
+    assert case.model.last["seq"] == stale[1], (case.model.last, stale[1])
+    blocks = continued(own)
+    levels, _ = case.intra(width, 30, blocks, modes=[10] * 16, cmode=10)
+    assert len(levels) == 2, levels
+
+    # paired with the stale burst, the last macroblock is coded otherwise
+    before.macroblock(case.src[header][4])
+    before.burst(stale[0], stale[1])
+    stale_levels, _ = before.macroblock(case.src[header + 1][4], [model.pack_block(block) for block in blocks])
+    assert stale_levels != levels
+    case.wait_output()
+
+
+def stale_lead():
+    case = Case("stale_lead", 13)
+    rng = case.rng
+    width = 4
+
+    # the sender leads by 15 inter macroblocks and presents no burst before the reset; in the
+    # second picture the inter header comes first and waits while the stale burst with its seq
+    # is discarded, the others still queued
+    for inter_first in (False, True):
+        barrier = case.stop()
+        case.command(HOLD, IEDGE, 1)
+        case.release(barrier)
+        case.intra(width, 30, mixed(rng), pic_start=True)
+        bursts = [(case.inter(width), (case.seq - 1) & 15) for _ in range(16)]
+        case.wait_output()
+        case.command(WAIT_IEDGE_READY)
+        case.core_reset(4)
+        picture_after_reset(case, bursts[0], inter_first)
+    case.command(WAIT_HCLK, 20)
+    case.status(0)
+    return case
+
+
+def stale_picture():
+    case = Case("stale_picture", 14)
+    rng = case.rng
+    width = 5
+    for stall in (0, 120):
+        for link in (SRC, IEDGE):
+            case.command(STALL, link, stall)
+        for n in range(4):
+            if n == 2:
+                case.inter(width)
+            else:
+                case.intra(width, rng.randint(20, 34), mixed(rng), pic_start=(n == 0))
+        case.command(WAIT_SOURCE, len(case.src) - 30)
+        case.core_reset(3)
+
+        # the rest of the sender's picture, which IMR drops, with a burst of every seq
+        bursts = []
+        for n in range(19):
+            if n % 6 == 3:
+                case.intra(width, rng.randint(20, 34), mixed(rng))
+            else:
+                bursts.append((case.inter(width, edge_gap=rng.choice((0, 3))), (case.seq - 1) & 15))
+        assert sorted(seq for _, seq in bursts) == list(range(16))
+
+        picture_after_reset(case, bursts[0])
+    case.command(WAIT_HCLK, 20)
+    case.status(0)
+    return case
+
+
+def stale_held():
+    case = Case("stale_held", 15)
+    rng = case.rng
+    width = 3
+
+    # each reset comes while IMR is on the intra macroblock and the edge sender presents the
+    # first beat of the inter one's burst, which it keeps while it drops the rest
+    held = None
+    for n in range(16):
+        case.intra(width, rng.randint(20, 34), mixed(rng), pic_start=True)
+        beats = case.inter(width)
+        held = held or (beats, (case.seq - 1) & 15)
+        case.command(WAIT_SOURCE, len(case.src))
+        case.wait((3, 60, 200)[n % 3])
+        case.core_reset(2, 1 << IEDGE, drop=True)
+
+    picture_after_reset(case, held)
+    case.command(WAIT_HCLK, 20)
+    case.status(0)
+    return case
+
+
 RUNS = [workload, stalls, edges, widths, ahb, framing, core_reset, fabric_reset, single_level,
-        backpressure, chroma_dc, mixture]
+        backpressure, chroma_dc, mixture, stale_lead, stale_picture, stale_held]
 
 
 def main():

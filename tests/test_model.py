@@ -245,7 +245,8 @@ def test_inter_edges_as_neighbours():
     cb = [90 - 3 * y for y in range(8)]
     cr = [70 + 4 * y for y in range(8)]
     edges = m.pack_inter_edges([0] * 16, luma, [0] * 8, [0] * 8, cb, cr)
-    model.macroblock(m.pack_header(width_m1=3, pic_start=1, intra=0), edges)
+    model.macroblock(m.pack_header(width_m1=3, pic_start=1, intra=0))
+    model.burst(edges, 0)
     header = m.pack_header([10] * 16, 10, 30, 3, 0, 1, 0)
     beats = []
     for blk in range(16):
@@ -261,6 +262,107 @@ def test_inter_edges_as_neighbours():
     assert len(levels) == 2 and levels[0][0] == 1 and levels[1][1] == 1
     assert [beat for _, beat in rebuilt] == beats
     assert [last for last, _ in rebuilt] == [0] * 23 + [1]
+
+
+# inter-edge link
+
+FLAT = [m.pack_block([128] * 16)] * 24
+
+
+def level_edges(value):
+    """Inter edges whose luma bottom row and right column are value throughout."""
+    return m.pack_inter_edges([value] * 16, [value] * 16, [0] * 8, [0] * 8, [0] * 8, [0] * 8)
+
+
+def intra_header(pic_start=0):
+    return m.pack_header([10] * 16, 10, 30, 3, pic_start, 1, 0)
+
+
+def bottom_row_kept(model, header_seq, bursts):
+    """Luma bottom row of an inter macroblock at (0, 0), given the bursts queued after its header,
+    once an intra macroblock beside it has been coded."""
+    model.macroblock(m.pack_header(width_m1=3, pic_start=1, intra=0, seq=header_seq))
+    for beats, seq in bursts:
+        model.burst(beats, seq)
+    model.macroblock(intra_header(), FLAT)
+    return model.line_luma[0]
+
+
+def test_inter_edges_by_seq():
+    model = m.Imr()
+    bursts = [(level_edges(10), 3), (level_edges(20), 4), (level_edges(30), 5)]
+    assert bottom_row_kept(model, 4, bursts) == [20] * 16
+    assert model.edge_beats == [(1, 5, bursts[2][0][0])] + [(0, 5, beat) for beat in bursts[2][0][1:]]
+    assert not model.iedge_err
+
+
+def test_inter_edges_in_order():
+    # two inter macroblocks wait for their edges, each with its own seq, and take them in order
+    model = m.Imr()
+    model.macroblock(m.pack_header(width_m1=3, pic_start=1, intra=0, seq=7))
+    model.burst(level_edges(40), 7)
+    model.macroblock(m.pack_header(width_m1=3, intra=0, seq=8))
+    model.burst(level_edges(50), 8)
+    assert model.edge_beats and model.line_luma[0] == [0] * 16
+    model.macroblock(intra_header(), FLAT)
+    assert (model.line_luma[0], model.line_luma[1]) == ([40] * 16, [50] * 16)
+    assert model.edge_beats == []
+
+
+def test_stale_bursts_after_core_reset():
+    # a burst of a macroblock that the reset dropped, then one of a macroblock dropped before the
+    # picture start, both with the seq of the next kept inter header
+    model = m.Imr()
+    model.macroblock(intra_header(1), FLAT)
+    model.macroblock(m.pack_header(width_m1=3, intra=0, seq=0))
+    model.burst(level_edges(99), 0)
+    model.core_reset()
+    model.burst(level_edges(98), 0)
+    model.macroblock(m.pack_header(width_m1=3, intra=0, seq=0))
+    model.burst(level_edges(97), 0)
+    assert model.edge_beats == []
+    assert bottom_row_kept(model, 0, [(level_edges(60), 0)]) == [60] * 16
+
+
+def test_discard_ends_at_kept_inter_header():
+    model = m.Imr()
+    model.macroblock(intra_header(1), FLAT)
+    model.burst(level_edges(99), 2)
+    assert model.edge_beats == []
+    model.macroblock(m.pack_header(width_m1=3, intra=0, seq=2))
+    model.burst(level_edges(70), 2)
+    model.macroblock(intra_header(), FLAT)
+    assert model.line_luma[1] == [70] * 16
+
+
+def test_inter_edge_framing():
+    # a short burst ahead of the right one, and a beat without iedge_first after it
+    model = m.Imr()
+    own = level_edges(12)
+    model.macroblock(m.pack_header(width_m1=3, pic_start=1, intra=0, seq=6))
+    model.burst(level_edges(11)[:3], 6)
+    model.burst(own, 6)
+    model.burst([own[0]], 6, [0])
+    model.macroblock(intra_header(), FLAT)
+    assert model.iedge_err and model.line_luma[0] == [12] * 16
+    assert model.edge_beats == [(0, 6, own[0])]
+    model.macroblock(m.pack_header(width_m1=3, intra=0, seq=7))
+    model.burst(level_edges(13), 7)
+    model.macroblock(intra_header(), FLAT)
+    assert model.line_luma[2] == [13] * 16 and model.edge_beats == []
+    model.core_reset()
+    assert not model.iedge_err
+
+
+def test_inter_edges_missing():
+    model = m.Imr()
+    model.macroblock(m.pack_header(width_m1=3, pic_start=1, intra=0, seq=1))
+    model.burst(level_edges(5), 2)
+    try:
+        model.macroblock(intra_header(), FLAT)
+    except ValueError:
+        return
+    assert False, "an inter macroblock was paired with a burst of another seq"
 
 
 def test_predicted_mode():
@@ -312,7 +414,8 @@ def test_above_right_and_corner(monkeypatch):
     rows = [[10 + i for i in range(16)], [40 + i for i in range(16)]]
     for n in range(2):
         edges = m.pack_inter_edges(rows[n], [0] * 16, [0] * 8, [0] * 8, [0] * 8, [0] * 8)
-        model.macroblock(m.pack_header(width_m1=1, pic_start=int(n == 0), intra=0), edges)
+        model.macroblock(m.pack_header(width_m1=1, pic_start=int(n == 0), intra=0, seq=n))
+        model.burst(edges, n)
     flat = [m.pack_block([90] * 16)] * 24
     rebuilt = [model.macroblock(m.pack_header([34] * 16, 1, 30, 1, 0, 1, 0), flat)[1] for _ in range(2)]
     assert seen[(0, 0)][0] == rows[0][0:8]
@@ -361,7 +464,8 @@ def decode_and_compare(width, height, seed, slopes=None, inter_share=0.25):
             sides[2][7] = sides[0][7]
             sides[3][7] = sides[1][7]
             edges = m.pack_inter_edges(rows[0], rows[1], sides[0], sides[1], sides[2], sides[3])
-            model.macroblock(m.pack_header(width_m1=width - 1, pic_start=int(mb == 0), intra=0), edges)
+            model.macroblock(m.pack_header(width_m1=width - 1, pic_start=int(mb == 0), intra=0))
+            model.burst(edges, 0)
             for i in range(16):
                 luma[16 * y + 15][16 * x + i] = rows[0][i]
                 luma[16 * y + i][16 * x + 15] = rows[1][i]

@@ -72,7 +72,7 @@ module trace_tb;
 
   // vectors
   logic [175:0] src_mem [SRC_MAX];
-  logic [159:0] iedge_mem [IEDGE_MAX];
+  logic [175:0] iedge_mem [IEDGE_MAX];
   logic [31:0]  meta_mem [8];
 
   string cases;
@@ -100,7 +100,7 @@ module trace_tb;
     if (src_count == 0 || src_count > SRC_MAX || iedge_count > IEDGE_MAX || watchdog_cycles == 0)
       $fatal(1, "cannot use the vectors in %s", cases);
     src_gap = int'(src_mem[0][175:160]);
-    iedge_gap = int'(iedge_mem[0][159:144]);
+    iedge_gap = int'(iedge_mem[0][175:160]);
     trace_file = $fopen(trace_name, "w");
     if (trace_file == 0)
       $fatal(1, "cannot write %s", trace_name);
@@ -138,6 +138,28 @@ module trace_tb;
 
   // source driver
   int src_index = 0;
+  int iedge_index = 0;
+
+  function automatic int edge_header(input int index);
+    return int'(iedge_mem[index][159:144]);
+  endfunction
+
+  function automatic bit header_taken(input int header);
+    return header < src_index || (src_valid && src_ready && header == src_index);
+  endfunction
+
+  // an inter header waits while a burst with its seq waits at the edge sender or is partly taken
+  function automatic bit inter_held(input int header);
+    if (!src_mem[header][128] || src_mem[header][117])
+      return 1'b0;
+    for (int index = iedge_index + int'(iedge_valid && iedge_ready); index < iedge_count; index++) begin
+      if (edge_header(index) >= header)
+        break;
+      if (iedge_mem[index][135:132] == src_mem[header][121:118])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   always @(posedge clk) begin
     int index;
@@ -155,7 +177,7 @@ module trace_tb;
       if (!present && index < src_count) begin
         if (gap > 0) begin
           gap--;
-        end else begin
+        end else if (!inter_held(index)) begin
           present = 1'b1;
           src_first <= src_mem[index][128];
           src_data <= src_mem[index][127:0];
@@ -168,8 +190,7 @@ module trace_tb;
   end
 
   // inter-edge driver
-  int iedge_index = 0;
-
+  // a burst follows the take of its header at the source port, from the next cycle on
   always @(posedge clk) begin
     int index;
     int gap;
@@ -181,12 +202,12 @@ module trace_tb;
       if (iedge_valid && iedge_ready) begin
         index++;
         present = 1'b0;
-        gap = index < iedge_count ? int'(iedge_mem[index][159:144]) : 0;
+        gap = index < iedge_count ? int'(iedge_mem[index][175:160]) : 0;
       end
       if (!present && index < iedge_count) begin
         if (gap > 0) begin
           gap--;
-        end else begin
+        end else if (header_taken(edge_header(index))) begin
           present = 1'b1;
           iedge_first <= iedge_mem[index][128];
           iedge_seq <= iedge_mem[index][135:132];
