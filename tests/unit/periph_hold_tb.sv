@@ -22,6 +22,7 @@ module periph_hold_tb;
   logic         mb_top;
   logic [43:0]  mb_cfg;
   logic         mb_pop = 1'b0;
+  logic         inter_kept;
   logic         blk_rd_en = 1'b0;
   logic [4:0]   blk_rd_idx = '0;
   logic [127:0] blk_rd_data;
