@@ -19,8 +19,12 @@ The position of each macroblock is counted, never sent. A header with the
 picture-start flag places its macroblock at (0, 0). Every later header, intra
 or inter, advances the position by one in raster order, with the width taken
 from the header of that macroblock (``width_m1 + 1`` macroblocks). A picture
-has no stated height: rows continue until the next picture start. A
-macroblock dropped for a framing error is not counted.
+has no stated height: rows continue until the next picture start. Every
+header of a picture carries the same ``width_m1``. A macroblock dropped for a
+framing error is not counted. A picture start whose macroblock is dropped for
+a framing error leaves the position of the last macroblock kept. After a core
+reset it still ends the drop, and the next macroblock stands as if the
+dropped one had been at (0, 0).
 
 The left neighbour exists when ``mb_x > 0``, the upper one when ``mb_y > 0``,
 the upper-left one when both hold, and the upper-right one when ``mb_y > 0``
@@ -262,7 +266,9 @@ reconstruction output and the neighbours of later blocks and macroblocks.
 An inter macroblock is not processed. Its rebuilt bottom row and right column,
 luma and chroma, are taken from its inter-edge burst and serve as neighbours.
 Its samples inside are never needed, since intra prediction reads only the
-bottom row, the right column and the corner.
+bottom row, the right column and the corner. As the corner of a later
+macroblock, sample (15, 15) of an inter macroblock is taken from beat 0, and
+chroma sample (7, 7) from beat 2.
 
 Lambda reset values
 -------------------

@@ -245,7 +245,9 @@ Pins
 
 The source link enters on the west edge, the levels and reconstruction links
 leave on the east edge, and the inter-edge link and the AHB-Lite ports are on
-the north edge. Clock, resets and scan are on the south edge.
+the north edge, where ``hclk`` and ``hresetn`` lead the AHB-Lite group.
+``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports are on the
+south edge.
 
 Keep-out
 --------
