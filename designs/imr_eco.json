@@ -71,7 +71,7 @@
       "+test=single_level +eco",
       "+test=backpressure +eco",
       "+test=chroma_dc +eco",
-      "+test=mixture +eco", "+test=stale_lead +eco", "+test=stale_picture +eco", "+test=stale_held +eco"
+      "+test=mixture +eco"
     ]
   },
   "spec": "doc/interface.rst",

@@ -71,7 +71,7 @@
       "+test=single_level",
       "+test=backpressure",
       "+test=chroma_dc",
-      "+test=mixture", "+test=stale_lead", "+test=stale_picture", "+test=stale_held"
+      "+test=mixture"
     ]
   },
   "spec": "doc/interface.rst",

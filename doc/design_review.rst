@@ -182,7 +182,7 @@ RTL cycle by cycle at both grades. Cases T2 to T6 are its findings.
      - After a core reset the sender still holds bursts of dropped inter macroblocks, up to one for every ``seq``, so a stale burst matches a new header's ``seq`` and its edges predict the next intra macroblock
      - serious
      - The sender keeps three rules that need no knowledge of the reset, and IMR takes and discards every beat from the reset until the first kept inter header is in its link register
-     - ``stale_lead``, ``stale_picture`` and ``stale_held``, which fail on the RTL before the mend
+     - ``core_reset``, whose last three parts give a lead of 15, a dropped picture with a burst of every ``seq``, and one held beat over 16 resets; the run fails on the RTL before the mend
    * - T1
      - ``MB_COUNT`` 5 (Gray 0111) cleared in one edge is read as 6 or 7 when the synchronizer takes the bits apart
      - low
@@ -207,7 +207,7 @@ RTL cycle by cycle at both grades. Cases T2 to T6 are its findings.
      - A sender that makes a dropped header's edges late could send a later header of the same ``seq`` before that burst exists, which would then pair with it
      - moderate
      - The third rule counts every burst of an earlier header that can still be presented, not only those waiting
-     - ``stale_lead`` (the sender holds a header behind a stale burst of its ``seq``)
+     - ``core_reset`` (the sender holds a header behind a stale burst of its ``seq``)
    * - T6
      - At power-up with ``hresetn`` released before ``clk`` runs, the status reads undefined values
      - low

@@ -678,6 +678,12 @@ def core_reset():
     case.command(WAIT_HCLK, 20)
     case.status(0)
     case.read(MB_COUNT, case.model.mb_count, 0xFFFF)
+
+    # stale inter-edge bursts after a core reset: a lead of 15, the old picture's
+    # inter macroblocks dropped, and one held beat over 16 resets
+    stale_lead(case)
+    stale_picture(case)
+    stale_held(case)
     return case
 
 
@@ -1026,8 +1032,7 @@ def picture_after_reset(case, stale, inter_first=False):
     case.wait_output()
 
 
-def stale_lead():
-    case = Case("stale_lead", 13)
+def stale_lead(case):
     rng = case.rng
     width = 4
 
@@ -1044,13 +1049,14 @@ def stale_lead():
         case.command(WAIT_IEDGE_READY)
         case.core_reset(4)
         picture_after_reset(case, bursts[0], inter_first)
+    # the source waits while the status is read, since more traffic follows
+    barrier = case.quiet()
     case.command(WAIT_HCLK, 20)
     case.status(0)
-    return case
+    case.release(barrier)
 
 
-def stale_picture():
-    case = Case("stale_picture", 14)
+def stale_picture(case):
     rng = case.rng
     width = 5
     for stall in (0, 120):
@@ -1074,13 +1080,14 @@ def stale_picture():
         assert sorted(seq for _, seq in bursts) == list(range(16))
 
         picture_after_reset(case, bursts[0])
+    # the source waits while the status is read, since more traffic follows
+    barrier = case.quiet()
     case.command(WAIT_HCLK, 20)
     case.status(0)
-    return case
+    case.release(barrier)
 
 
-def stale_held():
-    case = Case("stale_held", 15)
+def stale_held(case):
     rng = case.rng
     width = 3
 
@@ -1098,11 +1105,10 @@ def stale_held():
     picture_after_reset(case, held)
     case.command(WAIT_HCLK, 20)
     case.status(0)
-    return case
 
 
 RUNS = [workload, stalls, edges, widths, ahb, framing, core_reset, fabric_reset, single_level,
-        backpressure, chroma_dc, mixture, stale_lead, stale_picture, stale_held]
+        backpressure, chroma_dc, mixture]
 
 
 def main():
