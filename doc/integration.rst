@@ -8,7 +8,8 @@ between them: the base and the ECO revision of the Functional ECO notes. The
 four levels share the outline, pins, macros, keep-out and grid, and the two
 revisions of a grade share the clock tree and, from release 1.3, their base
 layers. This chapter lists what the chip receives and what it must provide.
-Its figures are those of release 1.3, from the release run (run 26).
+Its figures are those of release 1.5, from run 33, unless they name another
+run.
 
 Building
 --------
@@ -109,30 +110,29 @@ views as a cell of a small top.
 
 The parasitics views come from the layout flow's extraction. The sign-off
 extracts the layout again with its own via resistances, so the views time
-the block a few ps apart from the sign-off. The view check reads, in mode
-func:
+the block a few ps apart from the sign-off. In run 33 the views of the
+three ECO revisions were written and read back. The view check reads, in
+mode func:
 
-=======================  ===============  ===============
-Level                    Setup at SS      Hold at FF
-=======================  ===============  ===============
-850 MHz base             25.1 ps          9.1 ps
-850 MHz ECO              23.5 ps          9.1 ps
-1 GHz base               25.0 ps          9.1 ps
-1 GHz ECO                24.0 ps          9.1 ps
-=======================  ===============  ===============
+=======================  ===============  ===============  ===============
+Level                    Setup at SS      Hold at FF       Sign-off setup
+=======================  ===============  ===============  ===============
+850 MHz ECO              16.3 ps          9.2 ps           +22.7 ps
+1 GHz ECO                22.0 ps          8.9 ps           +26.6 ps
+Eight-lane ECO           23.7 ps          9.1 ps           not yet read
+=======================  ===============  ===============  ===============
 
-The sign-off of run 26 reads +28.5, +30.0, +25.4 and +21.8 ps of setup on
-the same layouts. The views are the more pessimistic by 0.4 to 6.5 ps on
-three levels, and 2.2 ps less so on the 1 GHz ECO, whose worst sign-off
-path (from ``iedge_valid`` into an edge-store memory, a base path) loses
-3.6 ps to coupling from the rerouted nets in the sign-off's extraction.
-Both ECO levels keep the 20 ps that release 1.3 asks in their views.
-
-The base flow keeps 25 ps of setup in its own extraction (the leakage
-recovery's floor), so a chip that times the base views finds that margin.
-The metal-only ECO can mend timing only with spare buffers and rerouting,
-and ends at 22.3 ps (850 MHz) and 19.1 ps (1 GHz) in that extraction. The hold
-figures of the Hold section are the sign-off's.
+In the 850 MHz ECO revision the worst path is a base path that the change
+does not touch. The base flow ends with what routing leaves it in its own extraction, and keeps
+25 ps only on the paths that the leakage recovery finds above that floor:
+in run 33 the 850 MHz base ended at +16.0 ps (into
+``u_intra_pred.pred_out[68]``), the 1 GHz base at +22.0 ps and the
+eight-lane base at +25.0 ps. The 850 MHz ECO revision therefore misses the
+20 ps that release 1.3 asks in its views (``signoff/pending``), and a chip
+that times the 850 MHz views finds +16.3 ps. The metal-only ECO can mend
+timing only with spare buffers and rerouting, and ends at +16.0, +22.0 and
++19.2 ps in that extraction. The hold figures of the Hold section are the
+sign-off's.
 
 Clocks and resets
 -----------------
@@ -145,7 +145,7 @@ asserted asynchronously, and the block synchronizes their release. In scan
 shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 The chip balances its clock tree against the block's insertion delay, which
-the project's clock report gives for each grade's base in run 26. It is taken from the
+the project's clock report gives for each grade's base in run 33. It is taken from the
 clock pin to each register clock pin, midway between early and late arrival,
 and the spread between the earliest and the latest register is the skew. The
 last column is the largest distance of a memory's clock pin from the mean,
@@ -154,25 +154,25 @@ over the ten memories on ``clk``.
 =======  ======  =====  =====  ========  =========  ========  ===========  ============
 Grade    Corner  Clock  Sinks  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)  Macros (ps)
 =======  ======  =====  =====  ========  =========  ========  ===========  ============
-850 MHz  SS      clk    7,504  256.9     271.1      296.3     39.4         19.4
-850 MHz  SS      hclk   1,786  212.9     216.0      220.8     7.9          none
-850 MHz  FF      clk    7,504  142.3     150.4      171.2     28.9         12.2
-850 MHz  FF      hclk   1,786  116.4     119.3      126.1     9.7          none
-1 GHz    SS      clk    7,504  273.4     283.6      339.9     66.4         60.0
-1 GHz    SS      hclk   1,786  211.1     214.6      223.1     12.0         none
-1 GHz    FF      clk    7,504  148.4     158.9      189.7     41.3         33.2
-1 GHz    FF      hclk   1,786  116.6     118.8      125.1     8.4          none
+850 MHz  SS      clk    7,517  270.3     278.9      299.9     29.6         25.4
+850 MHz  SS      hclk   1,788  215.3     218.2      223.4     8.1          none
+850 MHz  FF      clk    7,517  147.9     155.3      171.6     23.8         19.5
+850 MHz  FF      hclk   1,788  116.4     120.5      125.1     8.7          none
+1 GHz    SS      clk    7,517  255.3     276.3      302.4     47.1         31.6
+1 GHz    SS      hclk   1,788  219.8     236.6      240.6     20.7         none
+1 GHz    FF      clk    7,517  140.4     154.2      168.7     28.3         19.1
+1 GHz    FF      hclk   1,788  122.6     131.5      134.1     11.5         none
 =======  ======  =====  =====  ========  =========  ========  ===========  ============
 
-The mean insertion delay grows by 121 to 125 ps on ``clk`` and 96 to 97 ps
-on ``hclk`` from FF to SS, so the chip's tree must be balanced at both
-corners. The 1 GHz grade's tree on ``clk`` is 13 ps deeper at SS than the
-850 MHz one, and the chip must balance each grade against its own means.
+The mean insertion delay grows by 122 to 124 ps on ``clk`` and 98 to
+105 ps on ``hclk`` from FF to SS, so the chip's tree must be balanced at
+both corners. The two grades' trees differ by 2.6 ps on ``clk`` and 18 ps on
+``hclk`` at SS, and the chip must balance each grade against its own means.
 
 No clock report is made of the ECO revisions. Their sign-off's ``frozen``
-check (run 26) finds the clock tree of each unchanged, with no exception,
+check (run 33) finds the clock tree of each unchanged, with no exception,
 since the two flops that the change uses are spare flops that the base
-already hangs on leaves of the sequencer's clock gate (the 7,504 sinks on
+already hangs on leaves of the sequencer's clock gate (the 7,517 sinks on
 ``clk`` count them). The table therefore stands for the ECO revision as
 well.
 
@@ -335,12 +335,30 @@ estimates:
   memories have a typical timing view only, so the constraints derate their
   delays by 10% either way at both corners. This holds for such paths in
   both runs and for the arcs through the memories in the timing views.
-* The power and the IR drop. The memories' views carry no power, so the
-  analysis takes the specification's figures of 3 mW for each 256x128
-  memory, 2 mW for each 256x64 or 64x256 memory and 1.5 mW for each
-  two-port memory, 21 mW in all, at 850 MHz, and 3.53, 2.36 and 1.77 mW,
-  24.76 mW in all, at 1 GHz. The activity comes from a simulation
-  without cell delays, so glitch power is left out.
+* The power and the IR drop. The kit's memory Liberty views carry internal
+  power, and the sign-off adds the specification's figure for each memory
+  instance to it: 3 mW for each 256x128 memory, 2 mW for each 256x64 or
+  64x256 memory and 1.5 mW for each two-port memory, 21 mW in all, at
+  850 MHz, and 3.53, 2.36 and 1.77 mW, 24.76 mW in all, at 1 GHz. The
+  memories are therefore counted twice, and the table below gives each
+  level's power from the same split with the specification's figures
+  alone. The drop, and the chip's share of the 2% in the drop table, were
+  computed at the higher power. The drop can only fall with less current,
+  so they bound the drop at the specification's figures from above. The
+  activity comes from a simulation without cell delays, so glitch power is
+  left out.
+
+=========  ===========  ==================  ==================  ===============
+Level      Power (TT)   Memories, Liberty   Memories, fixed     Specification's
+                                                                figures alone
+=========  ===========  ==================  ==================  ===============
+850 MHz    56.32 mW     28.774 mW           21.000 mW           27.55 mW
+1 GHz      66.99 mW     33.612 mW           24.760 mW           33.38 mW
+=========  ===========  ==================  ==================  ===============
+
+The split is that of ``scripts/hold_power.py`` on the bases of run 33; the
+ECO revisions differ by less than 0.03 mW. The eight-lane levels' split of
+run 33 was not read at this commit.
 
 The rule deck draws 77 of the die's 384 windows in a run. Over three draws
 it checked 158 and 157 windows of the 850 MHz base and ECO revision of

@@ -133,11 +133,15 @@ all four macros in ``sim/``.
 Power
 -----
 
-The static IR drop must stay within 2% on each rail. The analysis takes the
+The static IR drop must stay within 2% on each rail. The analysis adds the
 macro powers of the specification (3 mW for each source buffer, 2 mW for
 each line SRAM and levels buffer, 1.5 mW for each FIFO at 850 MHz, and
-3.53, 2.36 and 1.77 mW at 1 GHz) and feeds each rail at the chip's bump
-array over the block (16 um pads on a 50 um pitch).
+3.53, 2.36 and 1.77 mW at 1 GHz) to the internal power that the kit's memory
+Liberty views give for the workload, so it counts the memories twice and
+bounds the drop at the specification's figures from above. It feeds each
+rail at the chip's bump array over the block (16 um pads on a 50 um pitch).
+The power and the drop of each level, and the power with the
+specification's figures alone, are in the integration notes.
 
 Functional change
 -----------------
@@ -168,16 +172,16 @@ change of about the same size.
 =========  ================  ======  =====  ====================================
 Type       Cell              Needed  Pool   Threshold and reason
 =========  ================  ======  =====  ====================================
-inv        ``INVx1``         123     369    LVT, as every spare gate: the
+inv        ``INVx1``         117     351    LVT, as every spare gate: the
                                             cones run up to 20 gates deep with
                                             wire between spares, and must meet
                                             the 1 GHz loop
-nand2      ``NAND2x1``       99      297    LVT
-nor2       ``NOR2x1``        76      228    LVT
-aoi21      ``AOI21x1``       8       24     LVT
-oai21      ``OAI21x1``       20      60     LVT
-aoi22      ``AOI22x1``       3       9      LVT
-oai22      ``OAI22x1``       6       18     LVT
+nand2      ``NAND2x1``       105     315    LVT
+nor2       ``NOR2x1``        78      234    LVT
+aoi21      ``AOI21x1``       6       18     LVT
+oai21      ``OAI21x1``       23      69     LVT
+aoi22      ``AOI22x1``       1       3      LVT
+oai22      ``OAI22x1``       4       12     LVT
 xor2       ``XOR2x1``        0       8      LVT, reserve for an arithmetic
                                             change
 xnor2      ``XNOR2x1``       0       8      LVT, as xor2
@@ -190,9 +194,9 @@ flop       ``SDFHx1``        2       6      LVT, as the base's flops, and a
 =========  ================  ======  =====  ====================================
 
 The needed counts are the larger of the two grades' remaps. The 850 MHz
-remap needs 118 inverters (89 of them beside the registers read), 99 NAND2,
-76 NOR2, 8 AOI21, 20 OAI21 and 6 OAI22; the 1 GHz remap needs 123, 98, 76, 6,
-17, 3 AOI22 and 6. The pool is 1,099 cells in 184 groups, each group on one
+remap needs 117 inverters (89 of them beside the registers read), 105 NAND2,
+78 NOR2, 23 OAI21, 1 AOI22 and 3 OAI22; the 1 GHz remap needs 115, 100, 71,
+6 AOI21, 21, 1 and 4. The pool is 1,096 cells in 183 groups, each group on one
 ``TIELOx1`` cell that ties every input of its members low, with the outputs
 left open.
 
@@ -459,21 +463,22 @@ flag is changed in cycle 17, so the change adds no cycle and the loop stays at
 The derivative's pool (``flow/spare_pool_rq8.tsv``) is sized from its own
 remapped change at the RTL freeze, by the base's rule: three times the need
 of each type, twice for the change and once as a reserve, with the base's
-XOR, XNOR, buffer and hold-buffer additions. The remap takes 243 cells of the
-cones to 549 spare cells, 153 of them inverters beside the registers read.
+XOR, XNOR, buffer and hold-buffer additions. The remap takes 220 cells of the
+cones to 595 spare cells, 153 of them inverters beside the registers read, and
+the pool is 1,879 cells in 314 groups.
 The ECO's remap stage stops when a type of the pool holds less than three
 times its need (``scripts/spare_pool.py``).
 
 =========  ================  ======  =====
 Type       Cell              Needed  Pool
 =========  ================  ======  =====
-inv        ``INVx1``         196     588
-nand2      ``NAND2x1``       167     501
-nor2       ``NOR2x1``        143     429
-aoi21      ``AOI21x1``       11      33
-oai21      ``OAI21x1``       27      81
-aoi22      ``AOI22x1``       1       3
-oai22      ``OAI22x1``       4       12
+inv        ``INVx1``         209     627
+nand2      ``NAND2x1``       186     558
+nor2       ``NOR2x1``        147     441
+aoi21      ``AOI21x1``       15      45
+oai21      ``OAI21x1``       28      84
+aoi22      ``AOI22x1``       3       9
+oai22      ``OAI22x1``       7       21
 xor2       ``XOR2x1``        0       8
 xnor2      ``XNOR2x1``       0       8
 buf        ``BUFx2``         0       24

@@ -172,39 +172,39 @@ stage.
 Result
 ------
 
-Release 1.3 makes the change on the routed bases of the release run
-(run 26), each with its pool of 1,099 spares.
-Synthesis remaps the cones into 327 cells at 850 MHz (89 of them the
-inverters beside the registers read) and 329 at 1 GHz, and with the two
-spare flops the change uses 329 and 331 spares.
+The change is made on the routed bases of run 33, each with its pool of
+1,096 spares. Synthesis remaps the cones into 327 cells at 850 MHz (89 of
+them the inverters beside the registers read) and 318 at 1 GHz, and with the
+two spare flops the change uses 329 and 320 spares.
 
 =======================  ===============  ===============
 Figure                   850 MHz          1 GHz
 =======================  ===============  ===============
-Spares used              329              331
-Inverters                118              123
-NAND2 / NOR2             99 / 76          98 / 76
-AOI21 / OAI21            8 / 20           6 / 17
-AOI22 / OAI22            0 / 6            3 / 6
+Spares used              329              320
+Inverters                117              115
+NAND2 / NOR2             105 / 78         100 / 71
+AOI21 / OAI21            0 / 23           6 / 21
+AOI22 / OAI22            1 / 3            1 / 4
 Flops                    2                2
 Spare hold buffers       0                0
 Cells added, removed,    0                0
 resized or moved
-Nets rerouted (stage)    543              543
-Nets rerouted            554              546
-(sign-off)
-Wire of the cones' nets  2,636 um         2,563 um
-Setup, flow's            +22.3 ps         +19.1 ps
+Nets rerouted (stage)    538              526
+Wire of the cones' nets  2,425 um         2,463 um
+Setup, flow's            +16.0 ps         +22.0 ps
 extraction
-Setup in the views       23.5 ps          24.0 ps
-Setup at sign-off        +30.0 ps         +21.8 ps
+Setup in the views       16.3 ps          22.0 ps
+Setup at sign-off        +22.7 ps         +26.6 ps
 =======================  ===============  ===============
 
 Every changed end met the hold margin on the extracted wires, so no spare
-hold buffer was needed, and the change's own paths have 481.9 ps (850 MHz)
-and 324.4 ps (1 GHz) of setup to spare in the flow's extraction. The worst
-paths of both revisions are base paths that the change does not touch. The
-sign-off figures of all four levels are in run 26.
+hold buffer was needed, and the change's own paths have 504.9 ps (850 MHz)
+and 310.6 ps (1 GHz) of setup to spare in the flow's extraction. The worst
+paths of both revisions are base paths that the change does not touch. At
+850 MHz that base path, into ``u_intra_pred.pred_out[68]``, was left at
++16.0 ps by the base flow, so the ECO revision's views keep less than the
++20 ps of release 1.3 (``signoff/pending``). The sign-off figures of all six
+levels are in run 33.
 
 Reserve
 -------
@@ -232,22 +232,24 @@ flag is still combined in the cycle in which the last luma group is taken,
 so no cycle is added: the bench measures a 4x4 loop of 22 cycles and a
 macroblock interval of 360 on ``imr_rq8_eco`` as on ``imr_rq8``.
 
-The change remapped onto the spare types to 243 cells, and the derivative's
-pool (``flow/spare_pool_rq8.tsv``) holds three times each type of that
-need. In run 29 the ECO stage put the change onto 551 spares of the routed
-``imr_rq8``: 0 cells added, removed, resized or moved, 883 nets rerouted, 0
-router violations, setup +21.7 ps and hold +9.1 ps in the flow's timing.
-The sign-off's ``frozen`` check holds the base layers, the clock tree, the
-pins, their order and the outline with no exception
+The change remaps onto the spare types to 220 cells of the cones and 595
+spare cells, and the derivative's pool (``flow/spare_pool_rq8.tsv``) holds
+three times each type of that need. In run 33 the ECO stage put the change
+onto 597 spares of the routed ``imr_rq8``: 0 cells added, removed, resized
+or moved, 939 nets rerouted, 0 router violations, setup +19.2 ps in the
+flow's timing (a base path) and +23.7 ps in the views, with 476.9 ps to
+spare on the change's own paths. The sign-off's ``frozen`` check holds the
+base layers, the clock tree, the pins, their order and the outline with no
+exception
 (``signoff/imr_rq8_eco.frozen.toml``).
 
 The proof of the ECO netlist against the full synthesis of the patched RTL
 (``make eco-netlist GRADE=rq8``) left 168 of 11,543 compare points
 undecided in run 29: the requantizer's products, which the two syntheses
-build in other forms, and the registers behind them. With the cut stage
-(run 31) it proves all 11,543 points in the release run (run 32, 616 s):
-3,410 by structure or simulation, 8,040 in ABC's groups, and the last 93,
-products of the eight lanes, in six groups over cuts of 14 to 32 values:
-31 cases simulated, the longest in 16.7 s, and 275 more that left the same
-graph as an earlier case. It is a check of its own, which the ECO layout
+build in other forms, and the registers behind them. The cut stage of run
+31 proved them in run 32. On the layouts of run 33 it left 48 of 11,558 points undecided at its
+time-out of 1,800 s, products and skip costs of the requantizer, with no
+point differing; it ran beside the sign-offs, and stands in
+``signoff/pending`` until it is run again alone.
+It is a check of its own, which the ECO layout
 does not wait for.
