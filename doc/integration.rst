@@ -119,7 +119,7 @@ Level                    Setup at SS      Hold at FF       Sign-off setup
 =======================  ===============  ===============  ===============
 850 MHz ECO              16.3 ps          9.2 ps           +22.7 ps
 1 GHz ECO                22.0 ps          8.9 ps           +26.6 ps
-Eight-lane ECO           23.7 ps          9.1 ps           not yet read
+Eight-lane ECO           23.7 ps          9.1 ps           +27.3 ps
 =======================  ===============  ===============  ===============
 
 In the 850 MHz ECO revision the worst path is a base path that the change
@@ -204,40 +204,42 @@ Hold
 
 The worst hold slack of the block is found at FF, and it is the same in
 both modes. At every SRAM data, address and enable pin of the four levels
-the block keeps at least 13.4 ps (1,260 pins a level, read from the
+the block keeps at least 13.5 ps (1,260 pins a level, read from the
 sign-off's timing by ``scripts/memory_hold.py``), since the flow mends those
 pins to 18 ps in its own extraction. Between other registers the worst is a
-scan input: 7.6 ps at 850 MHz and 8.0 ps at 1 GHz, on both revisions
-(run 26). At the ports hold is taken against the minimum delay of 0 ps,
+scan input: 7.1 and 7.6 ps at 850 MHz and 7.2 and 6.9 ps at 1 GHz, base
+and ECO (run 33). At the ports hold is taken against the minimum delay of 0 ps,
 with the 8 ps hold uncertainty and 5% OCV of the sign-off.
 
 ==========================  ===============  ===============  ===============  ===============
 Ports                       850 MHz, input   850 MHz, output  1 GHz, input     1 GHz, output
                             base / ECO (ps)  base / ECO (ps)  base / ECO (ps)  base / ECO (ps)
 ==========================  ===============  ===============  ===============  ===============
-Source link                 9.1 / 9.2        119.3 / 119.2    10.6 / 11.0      130.4 / 129.9
-Inter-edge link             8.2 / 8.3        88.2 / 88.1      10.8 / 11.3      73.4 / 72.9
-Levels link                 32.7 / 32.8      76.7 / 76.6      26.0 / 26.2      80.3 / 79.8
-Reconstruction link         37.4 / 37.5      62.7 / 62.7      24.3 / 24.8      68.4 / 68.0
-AHB-Lite                    10.1 / 10.1      58.2 / 58.2      9.2 / 9.2        68.6 / 68.6
-Scan, chains 0 to 15        12.4 / 12.5      46.9 / 46.8      12.6 / 13.1      43.7 / 44.1
-Scan, chains 16 and 17      50.6 / 50.6      132.1 / 132.1    24.2 / 24.2      138.3 / 138.3
+Source link                 9.7 / 10.2       111.3 / 110.8    7.9 / 7.6        120.9 / 121.2
+Inter-edge link             8.8 / 9.3        70.1 / 69.6      14.5 / 14.2      78.0 / 78.3
+Levels link                 28.7 / 29.1      76.5 / 76.1      12.9 / 12.5      74.6 / 75.0
+Reconstruction link         21.5 / 22.0      64.0 / 63.6      29.3 / 28.9      62.2 / 62.6
+AHB-Lite                    8.7 / 8.7        74.7 / 74.7      10.4 / 10.4      67.6 / 67.6
+Scan, chains 0 to 15        7.1 / 7.6        49.4 / 49.1      7.2 / 6.9        59.8 / 60.2
+Scan, chains 16 and 17      26.8 / 26.8      121.2 / 121.2    38.1 / 38.1      106.7 / 106.7
 ==========================  ===============  ===============  ===============  ===============
 
 ``make port-hold`` reads these with the sign-off's parasitics and
 constraints in an OpenROAD session whose worst hold slack equals the
-sign-off's. The worst input path runs from ``iedge_data[71]`` into a
-register of ``u_edge_store`` at 850 MHz, and from ``hwdata[12]`` into
-``u_ahb_regs`` at 1 GHz.
+sign-off's. The worst input path runs from ``scan_in[4]`` into a scan
+input at both grades (``u_edge_store`` at 850 MHz, ``u_mb_ctrl`` at 1 GHz),
+and among the functional links from ``hwdata[14]`` into ``u_ahb_regs`` at
+850 MHz and from ``src_data[104]`` into ``u_src_ingest`` at 1 GHz.
 
 Flat timing of a block inside a top has read hold 4 to 6 ps worse on this kit
 than the block's own sign-off. The SRAM pins keep at least 7 ps beyond that
-loss. Between other registers the block leaves 7.6 to 8.0 ps, at scan inputs,
-which is at the edge of that loss, so the chip's flat timing must check hold
-at the scan inputs of every instance, and a miss there is mended in the
-block. At the ports the chip must leave 6 ps of every slack above to that
-loss, which leaves at least 2.2 ps at the inputs (the inter-edge link at
-850 MHz) and 37.7 ps at the outputs, and that is all that the chip's own skew and hold
+loss. Between registers the block leaves 8.5 to 9.1 ps, and at the scan
+inputs 6.9 to 7.6 ps, which is at the edge of that loss, so the chip's flat
+timing must check hold at the scan inputs of every instance, and a miss
+there is mended in the block. At the ports the chip must leave 6 ps of every
+slack above to that loss, which leaves at least 0.9 ps at the inputs (scan
+on ``clk`` at 1 GHz, ECO) and 43.1 ps at the outputs, and that is all that
+the chip's own skew and hold
 at those pins may take.
 
 Pins
@@ -303,8 +305,8 @@ must place each instance so that its bumps fall on these points, or repeat
 the analysis with its own.
 
 The drop is static, from the power of the workload run at TT at each
-grade's clock (56.35 mW and 56.38 mW at 850 MHz, 67.04 mW and 67.07 mW at
-1 GHz, base and ECO, in run 26). The specification's limit of 2% per rail
+grade's clock (56.32 mW and 56.35 mW at 850 MHz, 66.99 mW and 67.02 mW at
+1 GHz, base and ECO, in run 33). The specification's limit of 2% per rail
 covers the block, the chip's grid and the package together, since their
 drops add. The chip's grid and package must therefore keep within what the
 block leaves at each instance.
@@ -312,9 +314,9 @@ block leaves at each instance.
 =======  =======  ===============  ===============  ===========================
 Grade    Net      Drop, base       Drop, ECO        Left of the 2% for the chip
 =======  =======  ===============  ===============  ===========================
-850 MHz  ``VDD``  0.95% (6.62 mV)  0.95% (6.62 mV)  1.05%
+850 MHz  ``VDD``  0.96% (6.75 mV)  0.96% (6.75 mV)  1.04%
 850 MHz  ``VSS``  1.45% (10.2 mV)  1.45% (10.2 mV)  0.55%
-1 GHz    ``VDD``  1.11% (7.78 mV)  1.11% (7.78 mV)  0.89%
+1 GHz    ``VDD``  1.23% (8.64 mV)  1.23% (8.64 mV)  0.77%
 1 GHz    ``VSS``  1.70% (11.9 mV)  1.70% (11.9 mV)  0.30%
 =======  =======  ===============  ===============  ===========================
 
@@ -348,17 +350,17 @@ estimates:
   activity comes from a simulation without cell delays, so glitch power is
   left out.
 
-=========  ===========  ==================  ==================  ===============
-Level      Power (TT)   Memories, Liberty   Memories, fixed     Specification's
-                                                                figures alone
-=========  ===========  ==================  ==================  ===============
-850 MHz    56.32 mW     28.774 mW           21.000 mW           27.55 mW
-1 GHz      66.99 mW     33.612 mW           24.760 mW           33.38 mW
-=========  ===========  ==================  ==================  ===============
+==========  ===========  ==================  ==================  ===============
+Level       Power (TT)   Memories, Liberty   Memories, fixed     Specification's
+                                                                 figures alone
+==========  ===========  ==================  ==================  ===============
+850 MHz     56.32 mW     28.774 mW           21.000 mW           27.55 mW
+1 GHz       66.99 mW     33.612 mW           24.760 mW           33.38 mW
+Eight-lane  57.25 mW     28.778 mW           21.000 mW           28.47 mW
+==========  ===========  ==================  ==================  ===============
 
 The split is that of ``scripts/hold_power.py`` on the bases of run 33; the
-ECO revisions differ by less than 0.03 mW. The eight-lane levels' split of
-run 33 was not read at this commit.
+ECO revisions differ by less than 0.03 mW.
 
 The rule deck draws 77 of the die's 384 windows in a run. Over three draws
 it checked 158 and 157 windows of the 850 MHz base and ECO revision of
@@ -411,9 +413,8 @@ Supply bumps               VDD at x = 22.688 to 222.688 um in steps of
 
 The views are made as for the base (``make views GRADE=rq8``, with
 ``REVISION=eco`` for the ECO revision, read back by ``make views-check``),
-into ``build/rq8/views/``. The release run of 1.4 (run 32) signs off
-+27.9 ps of setup at SS and +7.7 ps of hold at FF on ``imr_rq8``, and
-+27.8 and +7.7 ps on ``imr_rq8_eco``. Read back from the views, with the
-flow's extraction, the block keeps +25.0 ps of setup at SS and +9.2 ps of
-hold at FF, and the ECO revision +22.8 and +9.1 ps
-(``runs/reports/views-check.txt``).
+into ``build/rq8/views/``. Run 33 signs off +27.5 ps of setup at SS and
++6.9 ps of hold at FF on ``imr_rq8``, and +27.3 and +7.2 ps on
+``imr_rq8_eco``. Read back from the ECO revision's views, with the flow's
+extraction, the block keeps +23.7 ps of setup at SS and +9.1 ps of hold at
+FF; the base's views of run 33 were not read back.

@@ -48,8 +48,8 @@ record runs below renewed it.
     SIGNOFF PASS imr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS imr_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS imr_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-The sign-off of ``imr_rq8`` was still running at this commit.
+    SIGNOFF PASS imr_rq8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS imr_rq8_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 =================  ========  ========  ==========  ============
 Level              Setup     Hold      Power (TT)  Views' setup
@@ -58,7 +58,8 @@ Level              Setup     Hold      Power (TT)  Views' setup
 ``imr_eco``        +22.7 ps  +7.6 ps   56.346 mW   +16.3 ps
 ``imr_1ghz``       +26.7 ps  +7.2 ps   66.990 mW   not read
 ``imr_1ghz_eco``   +26.6 ps  +6.9 ps   67.018 mW   +22.0 ps
-``imr_rq8_eco``    -         -         -           +23.7 ps
+``imr_rq8``        +27.5 ps  +6.9 ps   57.247 mW   not read
+``imr_rq8_eco``    +27.3 ps  +7.2 ps   57.273 mW   +23.7 ps
 =================  ========  ========  ==========  ============
 
 Own checks
@@ -70,7 +71,11 @@ and 11.04% of the cells, no SRAM input pin is under 10 ps of hold at FF
 (worst 13.5 and 13.9 ps, and 13.5 and 14.3 ps on the ECO revisions), the
 layout check passes and the throughput compare is equal over 16,387
 cycles. ``scripts/hold_power.py`` counts 1,150 and 1,191 hold-repair cells.
-The 850 MHz ECO netlist proof passed (10,974 points in 56 s).
+On the eight-lane base the checks passed as well: chains of 506 to 507 and
+893 flops, SLVT 7.09%, SRAM pins at least 11.2 ps (12.1 ps on the ECO
+revision), the throughput compare equal over 15,107 cycles, and 1,234
+hold-repair cells. The 850 MHz ECO netlist proof passed (10,974 points in
+56 s).
 
 Misses
 ------

@@ -95,4 +95,6 @@ Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Re
 33   1e0e39f  ECO          +22.7   0        +7.6   -         0    -           ``33``
 33   1e0e39f  1 GHz        +26.7   0        +7.2   -         0    -           ``33``
 33   1e0e39f  1 GHz ECO    +26.6   0        +6.9   -         0    -           ``33``
+33   1e0e39f  rq8          +27.5   0        +6.9   -         0    -           ``33``
+33   1e0e39f  rq8 ECO      +27.3   0        +7.2   -         0    -           ``33``
 ===  =======  ===========  ======  =======  =====  ========  ===  ==========  ======

@@ -84,20 +84,20 @@ imr_rq8,timed_endpoints,42938
 imr_rq8,wire_length_um,506193
 imr_rq8_eco,bench_loop_cycles,22
 imr_rq8_eco,bench_mb_cycles,360
-imr_rq8_eco,cell_area_um2,10648.8
+imr_rq8_eco,cell_area_um2,10790.3
 imr_rq8_eco,core_area_um2,37987.3
 imr_rq8_eco,die_area_um2,40148.4
 imr_rq8_eco,eco_cells_added,0
 imr_rq8_eco,eco_cells_moved,0
 imr_rq8_eco,eco_cells_removed,0
 imr_rq8_eco,eco_cells_resized,0
-imr_rq8_eco,excepted_endpoints,11904
+imr_rq8_eco,excepted_endpoints,11860
 imr_rq8_eco,exceptions,18
-imr_rq8_eco,hold_slack_ns,0.007695
+imr_rq8_eco,hold_slack_ns,0.007184
 imr_rq8_eco,max_delays_ns,13.676
 imr_rq8_eco,period_ns,1.176
-imr_rq8_eco,power_mw,57.1691
-imr_rq8_eco,setup_slack_ns,0.02775
-imr_rq8_eco,synth_cells,70157
-imr_rq8_eco,timed_endpoints,42884
-imr_rq8_eco,wire_length_um,501247
+imr_rq8_eco,power_mw,57.2734
+imr_rq8_eco,setup_slack_ns,0.027312
+imr_rq8_eco,synth_cells,71662
+imr_rq8_eco,timed_endpoints,42942
+imr_rq8_eco,wire_length_um,509635
