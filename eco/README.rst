@@ -249,7 +249,7 @@ undecided in run 29: the requantizer's products, which the two syntheses
 build in other forms, and the registers behind them. The cut stage of run
 31 proved them in run 32. On the layouts of run 33 it left 48 of 11,558 points undecided at its
 time-out of 1,800 s, products and skip costs of the requantizer, with no
-point differing; it ran beside the sign-offs, and stands in
-``signoff/pending`` until it is run again alone.
+point differing, and again when run alone; it stands in
+``signoff/pending``.
 It is a check of its own, which the ECO layout
 does not wait for.

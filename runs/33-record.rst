@@ -99,8 +99,8 @@ Two of the project's own targets are missed and stand in
   ``imr_1ghz_eco`` pass.
 * The eight-lane ECO netlist proof leaves 48 of 11,558 points undecided
   at its time-out, products and skip costs of the requantizer, with none
-  differing. Both proofs ran beside the sign-offs, and are to be run again
-  alone.
+  differing. Run again alone, the two proofs left 9 and 48 points
+  undecided after 1,857 and 1,845 s.
 
 CI
 --
