@@ -91,6 +91,7 @@ Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Re
 32   60171fe  rq8          +27.9   0        +7.7   -         0    -           ``32``
 32   60171fe  rq8 ECO      +27.8   0        +7.7   -         0    -           ``32``
 33   52636e2  layouts      -       -        -      -         0    -           ``33``
+33   52636e2  sign-off     +22.7   0        +7.1   -         0    -           ``33``
 33   1e0e39f  record       +22.7   0        +7.1   -         0    -           ``33``
 33   1e0e39f  ECO          +22.7   0        +7.6   -         0    -           ``33``
 33   1e0e39f  1 GHz        +26.7   0        +7.2   -         0    -           ``33``
