@@ -59,6 +59,13 @@ RECOVER_FLOOR := 0.025
 RECOVER_TAPS := u_requant.rq_grp_lvl* u_requant.rq_coded* u_mb_ctrl.cbf* u_mb_ctrl.blk* \
   u_mb_ctrl.dq_grp* u_mb_ctrl.dq_luma* u_mb_ctrl.lw_luma*
 RECOVER_TAP_FLOOR := 0.105
+
+# Endpoints that start under the floor are first raised to it by faster
+# flavours in place, since the views of the block are read on the flow's own
+# extraction and must keep 20 ps. A raise may not take a pin's hold at FF
+# under this, in ns.
+export RECOVER_RAISE_HOLD := 0.030
+
 RECOVER_INPUTS := $(BUILD)/mend/mend.rpt $(ORFS_RESULTS)/5_4_mend.odb flow/vt_recover.tcl $(FUNC_SDC) \
   flow/stages.mk tools/flow.mk
 

@@ -1,12 +1,12 @@
 # inputs
 foreach name {RECOVER_DB RECOVER_OUT RECOVER_SDC RECOVER_SLOW_LIBS RECOVER_FAST_LIBS
               RECOVER_RULES RECOVER_REPORT_DIR RECOVER_MIN_SLACK RECOVER_FLOOR
-              RECOVER_TAPS RECOVER_TAP_FLOOR} {
+              RECOVER_TAPS RECOVER_TAP_FLOOR RECOVER_RAISE_HOLD} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "vt_recover: $name is not set"
   }
 }
-foreach name {RECOVER_MIN_SLACK RECOVER_FLOOR RECOVER_TAP_FLOOR} {
+foreach name {RECOVER_MIN_SLACK RECOVER_FLOOR RECOVER_TAP_FLOOR RECOVER_RAISE_HOLD} {
   if {![string is double -strict $::env($name)]} {
     error "vt_recover: $name is not a number of ns: '$::env($name)'"
   }
@@ -287,16 +287,6 @@ set electrical_before [electrical $report/electrical_before.rpt]
 set counts_before [flavour_counts]
 puts "vt_recover: before, setup at SS [ps $setup_before] ps, hold at FF [ps $hold_before] ps"
 
-# endpoints already under the floor may stay there, but get no worse
-set under_floor {}
-foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $floor \
-                -group_path_count 100000 -endpoint_path_count 1] {
-  dict set under_floor [get_full_name [get_property $path endpoint]] [get_property $path slack]
-}
-if {[dict size $under_floor]} {
-  puts "vt_recover: [dict size $under_floor] endpoints start under the floor of [ps $floor] ps and are held where they are"
-}
-
 # clock network: register and macro clock pins, clock nets, and back through
 # buffers, inverters and clock gates to the roots
 set clock_pins [all_registers -clock_pins]
@@ -357,12 +347,212 @@ while {[llength $clock_nets]} {
 }
 puts "vt_recover: [dict size $clock_cells] cells on the clock network"
 
+# endpoints under the floor
+# Where an endpoint starts under the floor, the cells on its worst path move to
+# a faster flavour in place, one at a time, until it reaches the floor. A swap
+# is kept only if it gains at the endpoint, costs no pin of the cell, its
+# drivers or its loads any setup slack under the floor, and takes no such pin's
+# hold at FF under RECOVER_RAISE_HOLD where it was above.
+set raise_hold [sta::time_sta_ui [expr {$::env(RECOVER_RAISE_HOLD) * 1e-9}]]
+set raise_gain [sta::time_sta_ui 0.2e-12]
+
+proc faster_masters {master_name} {
+  global db
+  set master [$db findMaster $master_name]
+  set from [flavour $master_name]
+  set order [dict get {RVT {L SL} LVT {SL} SLVT {}} $from]
+  set found {}
+  foreach suffix $order {
+    regsub {_(SL|L|R)$} $master_name _$suffix target_name
+    set target [$db findMaster $target_name]
+    if {$target eq "NULL" || [llength [get_lib_cells -quiet */$target_name]] != 2
+        || [$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight]
+        || [llength [$master getMTerms]] != [llength [$target getMTerms]]} {
+      continue
+    }
+    set same 1
+    foreach mterm [$master getMTerms] {
+      set other [$target findMTerm [$mterm getName]]
+      if {$other eq "NULL" || [[$other getBBox] xMin] != [[$mterm getBBox] xMin]
+          || [[$other getBBox] yMin] != [[$mterm getBBox] yMin]
+          || [[$other getBBox] xMax] != [[$mterm getBBox] xMax]
+          || [[$other getBBox] yMax] != [[$mterm getBBox] yMax]} {
+        set same 0
+      }
+    }
+    if {$same} {
+      lappend found $target_name
+    }
+  }
+  return $found
+}
+
+# pins of the cell, of the cells driving its inputs and of the cells it drives
+proc neighbour_pins {inst} {
+  set found {}
+  foreach pin [get_pins -of_objects $inst] {
+    dict set found [get_full_name $pin] $pin
+    set net [get_property $pin net]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other is_port]} {
+        continue
+      }
+      foreach pin_of_other [get_pins -of_objects [get_property $other instance]] {
+        dict set found [get_full_name $pin_of_other] $pin_of_other
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc pin_slacks {pins} {
+  set slacks {}
+  foreach pin $pins {
+    lappend slacks [get_property $pin slack_max] [get_property $pin slack_min]
+  }
+  return $slacks
+}
+
+proc timed {slack} {
+  expr {[string is double -strict $slack] && abs($slack) < 1e20}
+}
+
+set raised [dict create]
+set raised_inst [dict create]
+set raise_tried 0
+set under_before [llength [find_timing_paths -path_delay max -scenes slow -slack_max $floor \
+                             -group_path_count 100000 -endpoint_path_count 1]]
+foreach pass {1 2 3} {
+  set gained 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $floor \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set end_slack [get_property $end slack_max]
+    set cells [dict create]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [get_property $pin instance]
+      set db_inst [sta::sta_to_db_inst $inst]
+      set name [$db_inst getName]
+      if {[dict exists $clock_cells $name] || [$db_inst isDoNotTouch] || [physical [$db_inst getMaster]]
+          || [[$db_inst getMaster] isBlock] || [[$db_inst getMaster] isSequential] || [dict exists $cells $name]} {
+        continue
+      }
+      dict set cells $name $inst
+    }
+    dict for {name inst} $cells {
+      if {$end_slack >= $floor} {
+        break
+      }
+      set from_name [get_property $inst ref_name]
+      set targets [faster_masters $from_name]
+      if {![llength $targets]} {
+        continue
+      }
+      set pins [neighbour_pins $inst]
+      set before [pin_slacks $pins]
+      incr raise_tried
+      set kept 0
+      foreach to_name $targets {
+        replace_cell $inst $to_name
+        set slack [get_property $end slack_max]
+        set ok [expr {[timed $slack] && $slack > $end_slack + $raise_gain}]
+        foreach {setup hold} [pin_slacks $pins] {setup_was hold_was} $before {
+          if {!$ok} {
+            break
+          }
+          if {[timed $setup] && [timed $setup_was] && $setup < $setup_was && $setup < $floor} {
+            set ok 0
+          }
+          if {[timed $hold] && [timed $hold_was] && $hold < $hold_was && $hold < $raise_hold} {
+            set ok 0
+          }
+        }
+        if {$ok} {
+          if {![dict exists $raised $name]} {
+            dict set raised $name $from_name
+            dict set raised_inst $name $inst
+          }
+          set end_slack $slack
+          set kept 1
+          incr gained
+          break
+        }
+      }
+      if {!$kept} {
+        replace_cell $inst $from_name
+      }
+    }
+  }
+  puts "vt_recover: raise pass $pass, $gained swaps kept, setup at SS [ps [worst_slack -max -scene slow]] ps"
+  if {!$gained} {
+    break
+  }
+}
+
+# a raise that brought new slew or load violations is taken back
+set raise_taken 0
+foreach violation [electrical ""] {
+  if {$violation in $electrical_before} {
+    continue
+  }
+  foreach name [net_cells [list [lindex $violation 1]]] {
+    if {[dict exists $raised $name]} {
+      replace_cell [dict get $raised_inst $name] [dict get $raised $name]
+      dict unset raised $name
+      incr raise_taken
+    }
+  }
+}
+set new_electrical {}
+foreach violation [electrical ""] {
+  if {$violation ni $electrical_before} {
+    lappend new_electrical [lindex $violation 1]
+  }
+}
+if {[llength $new_electrical]} {
+  error "vt_recover: the raise left new electrical violations at [join $new_electrical]"
+}
+if {[worst_slack -min -scene fast] < $hold_before} {
+  error "vt_recover: the raise took hold at FF under [ps $hold_before] ps"
+}
+set under_after [llength [find_timing_paths -path_delay max -scenes slow -slack_max $floor \
+                            -group_path_count 100000 -endpoint_path_count 1]]
+set raise_pairs {}
+set out [open $report/raises.txt w]
+foreach name [lsort [dict keys $raised]] {
+  set from_name [dict get $raised $name]
+  set to_name [[[$block findInst $name] getMaster] getName]
+  puts $out "$name $from_name $to_name"
+  dict incr raise_pairs "[flavour $from_name] [flavour $to_name]"
+}
+close $out
+puts "vt_recover: [dict size $raised] cells raised, $raise_taken taken back for slew or load,\
+  endpoints under the floor $under_before > $under_after, setup at SS [ps [worst_slack -max -scene slow]] ps"
+
+# endpoints already under the floor may stay there, but get no worse
+set under_floor {}
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $floor \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  dict set under_floor [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+if {[dict size $under_floor]} {
+  puts "vt_recover: [dict size $under_floor] endpoints start under the floor of [ps $floor] ps and are held where they are"
+}
+
+
 # candidates
 set floor_of [dict create]
 set sta_cell {}
 set watch {}
 set candidates {}
-set skipped {clock 0 dont_touch 0 untimed 0 footprint 0}
+set skipped {clock 0 dont_touch 0 untimed 0 footprint 0 raised 0}
 set fits {}
 foreach inst [get_cells *] {
   set db_inst [sta::sta_to_db_inst $inst]
@@ -374,6 +564,10 @@ foreach inst [get_cells *] {
   }
   if {[dict exists $clock_cells $name]} {
     dict incr skipped clock
+    continue
+  }
+  if {[dict exists $raised $name]} {
+    dict incr skipped raised
     continue
   }
   if {[$db_inst isDoNotTouch]} {
@@ -611,9 +805,15 @@ foreach kind {SLVT LVT RVT} {
 }
 puts $out ""
 puts $out "Candidates: [llength $candidates]. Left out: [dict get $skipped clock] on the clock network,\
-           [dict get $skipped dont_touch] dont_touch, [dict get $skipped untimed] on no timed path,\
+           [dict get $skipped raised] raised, [dict get $skipped dont_touch] dont_touch, [dict get $skipped untimed] on no timed path,\
            [dict get $skipped footprint] without a matching RVT cell."
 puts $out "Cells tried and left as they were: $rejected. Swaps taken back after a round: $taken_back."
+set raise_counts {}
+foreach pair {{RVT LVT} {RVT SLVT} {LVT SLVT}} {
+  lappend raise_counts "[join $pair >] [expr {[dict exists $raise_pairs $pair] ? [dict get $raise_pairs $pair] : 0}]"
+}
+puts $out "Cells raised to a faster flavour on paths under the floor: [dict size $raised] ([join $raise_counts {, }]),\
+           of $raise_tried tried. Endpoints under the floor: $under_before before the raise, $under_after after."
 if {[dict size $under_floor]} {
   puts $out "Endpoints under the floor before the swaps, held at their slack: [dict size $under_floor]."
 }
