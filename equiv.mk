@@ -18,7 +18,7 @@ $(NETLIST_EQUIV)/points.tsv: $(PLACED_NETLIST) $(SPARE_NETLIST) scripts/netlist_
 
 netlist-equiv: $(NETLIST_EQUIV)/points.tsv
 
-# The four-lane netlists are those of release 1.5 (runs/33-release.rst), byte
+# The four-lane netlists are those of release 1.5 (runs/33-record.rst), byte
 # for byte: synthesis of the RTL and of the patched RTL must give them again,
 # whatever else the RTL holds for the eight-lane derivative.
 NETLIST_RECORD := tests/cases/netlists/$(GRADE).sha256
