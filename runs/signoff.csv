@@ -9,8 +9,8 @@ imr,exceptions,18
 imr,hold_slack_ns,0.007131
 imr,max_delays_ns,13.676
 imr,period_ns,1.176
-imr,power_mw,56.3243
-imr,setup_slack_ns,0.02267
+imr,power_mw,56.3203
+imr,setup_slack_ns,0.028226
 imr,synth_cells,55530
 imr,timed_endpoints,40620
 imr,wire_length_um,419403
@@ -24,7 +24,7 @@ imr_1ghz,exceptions,18
 imr_1ghz,hold_slack_ns,0.007151
 imr_1ghz,max_delays_ns,13.5
 imr_1ghz,period_ns,1
-imr_1ghz,power_mw,66.9903
+imr_1ghz,power_mw,66.9891
 imr_1ghz,setup_slack_ns,0.02666
 imr_1ghz,synth_cells,60914
 imr_1ghz,timed_endpoints,40628
@@ -43,7 +43,7 @@ imr_1ghz_eco,exceptions,18
 imr_1ghz_eco,hold_slack_ns,0.006863
 imr_1ghz_eco,max_delays_ns,13.5
 imr_1ghz_eco,period_ns,1
-imr_1ghz_eco,power_mw,67.0179
+imr_1ghz_eco,power_mw,67.0167
 imr_1ghz_eco,setup_slack_ns,0.026648
 imr_1ghz_eco,synth_cells,60914
 imr_1ghz_eco,timed_endpoints,40632
@@ -62,8 +62,8 @@ imr_eco,exceptions,18
 imr_eco,hold_slack_ns,0.007623
 imr_eco,max_delays_ns,13.676
 imr_eco,period_ns,1.176
-imr_eco,power_mw,56.3464
-imr_eco,setup_slack_ns,0.022723
+imr_eco,power_mw,56.3424
+imr_eco,setup_slack_ns,0.026048
 imr_eco,synth_cells,55530
 imr_eco,timed_endpoints,40624
 imr_eco,wire_length_um,421767
