@@ -861,9 +861,11 @@ class Literals:
         """Compare points and clock sources. A clock gate in common, one that
         the other netlist's registers also pass, enters with the other
         netlist's enable, so that registers behind it stay alike in structure,
-        and its own enable becomes a compare point."""
+        and its own enable becomes a compare point. Each flop's enable and the
+        value that it loads are kept in loads."""
         points, clocks = {}, {}
         self.enables = {}
+        self.loads = {}
         self.common = common or {}
         graph = self.graph
         for name in names:
@@ -879,6 +881,7 @@ class Literals:
                     # so a gate that one netlist adds compares as logic
                     state = self.leaves[("register", name)]
                     points[(name, "next")] = graph.choose(enable, update, state)
+                    self.loads[(name, "next")] = (enable, update)
                 else:
                     points[(name, "next")] = update
                     points[(name, f"{behaviour.clock}:enable")] = enable
@@ -1169,10 +1172,12 @@ class CutProof:
     the cut takes, the pairs agree, so they agree on every input. Where the
     cut is too wide, the inputs of a select or enable on it are set to each
     of their values in turn and each case is cut again; only inputs are set,
-    so the cases cover every input exactly. A pair that differs at some value
-    of the cut is not proved: that value may never occur."""
+    so the cases cover every input exactly. A case whose two sides share no
+    logic is given to ABC's &cec first. A pair that differs at some value of
+    the cut is not proved: that value may never occur."""
 
-    def __init__(self, inputs, left, right, simulator, work, limit, leaves, jobs, deadline, log):
+    def __init__(self, inputs, left, right, simulator, work, limit, leaves, jobs, deadline, log, abc=None,
+                 case_limit=2.0):
         self.inputs = inputs
         self.left = left
         self.right = right
@@ -1185,8 +1190,10 @@ class CutProof:
         self.log = log
         self.files = 0
         self.candidates = 8
-        self.select_inputs = 4
+        self.select_inputs = 6
         self.equal = {}
+        self.abc = abc
+        self.case_limit = case_limit
 
     def cofactor(self, pairs, assignment):
         """The pairs' cones with the assigned inputs made constant, hashed again."""
@@ -1351,9 +1358,15 @@ class CutProof:
         self.equal[key] = text
         return "equal"
 
-    def prove(self, pairs, assignment=None, depth=0):
+    def shared(self, graph, pairs):
+        gold = self.cone(graph, [g for g, _ in pairs])
+        revised = self.cone(graph, [r for _, r in pairs])
+        return any(graph.left[node] >= 0 for node in gold & revised)
+
+    def prove(self, pairs, assignment=None, depth=0, split=False):
         """True when every pair is equal under the assignment of inputs, on
-        every value of the other inputs."""
+        every value of the other inputs. split is set for the cases of a
+        split."""
         assignment = assignment or {}
         if time.monotonic() > self.deadline:
             self.log.write(f"{'  ' * depth}stopped at the time limit\n")
@@ -1366,8 +1379,18 @@ class CutProof:
             self.log.write(f"{'  ' * depth}[{setting}] equal by structure\n")
             return True
         cut, above = self.cut(graph, reduced)
+        width = f"wider than {self.limit + 64}" if cut is None else f"of {len(cut)}"
+        # A case too wide to simulate whose sides no longer share any logic
+        # (one side is often the register's state) is often easy for SAT.
+        if split and self.abc and (cut is None or len(cut) > self.limit) and not self.shared(graph, reduced):
+            started = time.monotonic()
+            verdict = self.check(graph, reduced)
+            self.log.write(f"{'  ' * depth}[{setting}] cut {width}, ABC on the case: {verdict} "
+                           f"({time.monotonic() - started:.1f} s)\n")
+            if verdict == "proved":
+                return True
         if cut is None:
-            self.log.write(f"{'  ' * depth}[{setting}] cut wider than {self.limit + 64}\n")
+            self.log.write(f"{'  ' * depth}[{setting}] cut {width}\n")
             return False
         if len(cut) <= self.limit:
             if self.leaves <= 0:
@@ -1390,11 +1413,12 @@ class CutProof:
         if not fanout or depth >= 24:
             self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}, nothing left to set\n")
             return False
-        # The candidates that feed the most are tried: the one whose two
-        # halves have the narrowest cuts is set (an enable empties one half).
-        # Only inputs are set, so that each case is exact: a node of a few
-        # inputs (a select or an enable) is set through its inputs, each of
-        # their values in turn, and wider nodes are not candidates.
+        # The candidates that feed the most are tried, each by setting its
+        # inputs to every value and cutting each case again. Only inputs are
+        # set, so that the cases cover every input exactly: a node of up to
+        # six inputs (a select or an enable) is set through its inputs, and
+        # wider nodes are not candidates. The candidate that leaves the
+        # smallest share of its cases wider than the limit is taken.
         feeds_cut = {}
         for node in cut:
             if graph.left[node] >= 0:
@@ -1407,41 +1431,76 @@ class CutProof:
             if len(inputs_below) <= self.select_inputs:
                 supports[node] = inputs_below
         ranked = sorted(supports, key=lambda node: (-(fanout[node] + 3 * feeds_cut.get(node, 0)), node))
-        scores = {}
-        for candidate in ranked[:self.candidates]:
-            node, complement = origin[candidate]
+
+        def score(candidate):
             widths = []
-            for value in (0, 1):
-                half, halves, _ = self.cofactor(pairs, {**assignment, node: value ^ complement})
+            for values in range(1 << len(supports[candidate])):
+                case = {**assignment, **{node: (values >> index) & 1
+                                         for index, node in enumerate(supports[candidate])}}
+                half, halves, _ = self.cofactor(pairs, case)
                 halves = [(g, r) for g, r in halves if g != r]
                 width = self.cut(half, halves)[0] if halves else []
                 widths.append(self.limit + 65 if width is None else len(width))
-            scores[candidate] = (max(widths), sum(widths))
+            wide = sum(1 for width in widths if width > self.limit)
+            return wide / len(widths), max(widths), sum(widths) / len(widths), wide
+
+        # nodes of up to 4 inputs first, and wider selects (64 cases at
+        # most) only where those leave half of their cases too wide
+        narrow = [node for node in ranked if len(supports[node]) <= 4]
+        scores = {node: score(node) for node in narrow[:self.candidates]}
+        if not scores or min(scores.values())[0] >= 0.5:
+            wide_selects = [node for node in ranked if len(supports[node]) > 4]
+            scores.update({node: score(node) for node in wide_selects[:self.candidates // 2]})
         if not scores:
             self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}, no input or select left to set\n")
             return False
         choice = min(scores, key=lambda node: (scores[node], ranked.index(node)))
         # a setting that narrows the cut by one only is an operand bit: cases
-        # would double for each bit, so the points are left to ABC, unless
-        # the cut is within two of the limit
-        if scores[choice][0] > len(cut) - 2 and scores[choice][0] > self.limit + 1:
+        # would double for each bit, so the points are left to ABC, unless the
+        # cut is within two of the limit or three cases in four come within it
+        _, widest, _, wide = scores[choice]
+        if widest > len(cut) - 2 and widest > self.limit + 1 and 4 * wide > 1 << len(supports[choice]):
             self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}, no setting narrows it by 2 or more\n")
             return False
         inputs = supports[choice]
         self.log.write(f"{'  ' * depth}[{setting}] cut of {len(cut)}: inputs "
                        f"{' '.join(f'i{node}' for node in inputs)} of n{origin[choice][0]} (feeds {fanout[choice]}, "
-                       f"halves' cuts of {scores[choice][0]} at most) set to each value\n")
+                       f"cases' cuts of {widest} at most, {wide} wider than {self.limit}) set to each value\n")
         for values in range(1 << len(inputs)):
             setting = {**assignment, **{node: (values >> index) & 1 for index, node in enumerate(inputs)}}
-            if not self.prove(pairs, setting, depth + 1):
+            if not self.prove(pairs, setting, depth + 1, True):
                 return False
         return True
 
+    def check(self, graph, pairs):
+        """ABC's &cec on the miter of one case, within the case limit."""
+        outputs = [graph.exclusive(g, r) for g, r in pairs]
+        self.files += 1
+        path = os.path.join(self.work, f"case{self.files}.aig")
+        graph.write_aiger(path, outputs)
+        remaining = min(self.case_limit, self.deadline - time.monotonic())
+        if remaining <= 0:
+            return "no time"
+        try:
+            result = subprocess.run([self.abc, "-c", f"&r {path}; &cec -m"], capture_output=True, text=True,
+                                    timeout=remaining)
+            text = result.stdout + result.stderr
+        except subprocess.TimeoutExpired:
+            return "stopped at its limit"
+        except OSError as error:
+            return f"cannot run ABC: {error}"
+        finally:
+            os.remove(path)
+        if re.search(r"^Networks are equivalent", text, flags=re.M):
+            return "proved"
+        return (text.strip().splitlines() or ["no verdict"])[-1][-120:]
 
-def exhaustive_cuts(graph, pending, gold_points, revised_points, work, abc, compiler, limit, leaves, jobs,
-                    deadline, log, group_limit=300.0):
+
+def exhaustive_cuts(graph, pending, compared, work, abc, compiler, limit, leaves, jobs, deadline, log,
+                    group_limit=300.0):
     """Points that ABC's SAT sweep leaves, proved by simulating every value of
-    a cut of their swept miter. Returns (proved points, note)."""
+    a cut of their swept miter. compared gives the gold and revised literals
+    that prove each point when equal. Returns (proved points, note)."""
     source = os.path.join(os.path.dirname(os.path.abspath(__file__)), "exhaustive.c")
     simulator = os.path.join(work, "exhaustive")
     try:
@@ -1454,7 +1513,7 @@ def exhaustive_cuts(graph, pending, gold_points, revised_points, work, abc, comp
     miter = os.path.join(work, "pairs.aig")
     swept = os.path.join(work, "pairs_swept.aig")
     order = sorted(pending)
-    graph.write_aiger(miter, [literal for point in order for literal in (gold_points[point], revised_points[point])])
+    graph.write_aiger(miter, [literal for point in order for literal in compared[point]])
     try:
         result = subprocess.run([abc, "-c", f"&r {miter}; &fraig -C 100; &w {swept}"], capture_output=True,
                                 text=True, timeout=max(1.0, min(600.0, deadline - time.monotonic())))
@@ -1464,7 +1523,7 @@ def exhaustive_cuts(graph, pending, gold_points, revised_points, work, abc, comp
     if len(outputs) != 2 * len(order) or inputs != len(graph.inputs):
         return set(), "ABC's swept miter has other outputs or inputs"
     pairs = {point: (outputs[2 * index], outputs[2 * index + 1]) for index, point in enumerate(order)}
-    prover = CutProof(inputs, left, right, simulator, work, limit, leaves, jobs, deadline, log)
+    prover = CutProof(inputs, left, right, simulator, work, limit, leaves, jobs, deadline, log, abc)
 
     # points whose supports nest are proved together, over one cut
     def support(point):
@@ -1723,7 +1782,18 @@ def main():
                       f"({time.monotonic() - started:.0f} s)")
             cut_proved = set()
             if pending and args.exhaustive_inputs > 0:
-                cut_proved, note = exhaustive_cuts(graph, pending, gold_points, revised_points, work, args.abc,
+                # A flop that both netlists load under the same enable keeps the same
+                # state otherwise, so equal loaded values prove its next state. The
+                # cut then leaves out the enable and the state.
+                compared = {}
+                for point in pending:
+                    gold_load = gold_literals.loads.get(point)
+                    revised_load = revised_literals.loads.get(point)
+                    if gold_load and revised_load and gold_load[0] == revised_load[0]:
+                        compared[point] = (gold_load[1], revised_load[1])
+                    else:
+                        compared[point] = (gold_points[point], revised_points[point])
+                cut_proved, note = exhaustive_cuts(graph, pending, compared, work, args.abc,
                                                    args.cc, args.exhaustive_inputs, args.exhaustive_leaves,
                                                    args.exhaustive_jobs, deadline, log, args.exhaustive_group_timeout)
                 pending = [point for point in pending if point not in cut_proved]

@@ -597,8 +597,8 @@ def test_a_cut_wider_than_the_limit_is_split_on_its_enable(tmp_path):
                      "--retry-timeout", "0", "--exhaustive-inputs", "16")
     assert result.returncode == 0, result.stdout + result.stderr
     log = (tmp_path / "work" / "abc.log").read_text()
-    assert re.search(r"cut of \d\d: inputs i\d+ of n\d+ \(feeds \d+, halves' cuts of 12 at most\) set to each value",
-                     log), log
+    assert re.search(r"cut of \d\d: inputs i\d+ of n\d+ \(feeds \d+, cases' cuts of 12 at most, 0 wider than 16\) "
+                     r"set to each value", log), log
     assert re.search(r"pairs, cut of 12, \d+ nodes above it: equal", log), log
     assert "equal by structure" in log
     assert result.stdout.rstrip().endswith("PASS")
