@@ -218,8 +218,11 @@ Every path from the registers that the change reads keeps 105 ps of setup
 slack at SS through the leakage recovery, where other paths keep 25 ps.
 Release 1.2's change took up to 101 ps of slack on such paths, on the global
 routes before its threshold swaps, and the recovery's timing reads up to
-1.4 ps more than the sign-off's. Paths that end the routing with less keep
-their thresholds.
+1.4 ps more than the sign-off's. Where a path ends the routing under
+25 ps, cells on it first move to a faster flavour in place, one at a time,
+as long as the path gains and no neighbouring pin loses setup under 25 ps
+or hold at FF under 30 ps. A path that still ends under 25 ps keeps its
+thresholds.
 
 Release targets
 ---------------
