@@ -8,7 +8,7 @@ between them: the base and the ECO revision of the Functional ECO notes. The
 four levels share the outline, pins, macros, keep-out and grid, and the two
 revisions of a grade share the clock tree and, from release 1.3, their base
 layers. This chapter lists what the chip receives and what it must provide.
-Its figures are those of release 1.5, from run 33, unless they name another
+Its figures are those of release 1.5, from run 34, unless they name another
 run.
 
 Building
@@ -110,29 +110,30 @@ views as a cell of a small top.
 
 The parasitics views come from the layout flow's extraction. The sign-off
 extracts the layout again with its own via resistances, so the views time
-the block a few ps apart from the sign-off. In run 33 the views of the
-three ECO revisions were written and read back. The view check reads, in
-mode func:
+the block a few ps apart from the sign-off. In run 34 the views of all six
+levels were written and read back. The view check reads, in mode func:
 
 =======================  ===============  ===============  ===============
 Level                    Setup at SS      Hold at FF       Sign-off setup
 =======================  ===============  ===============  ===============
-850 MHz ECO              16.3 ps          9.2 ps           +22.7 ps
-1 GHz ECO                22.0 ps          8.9 ps           +26.6 ps
+850 MHz base             25.1 ps          9.2 ps           +28.2 ps
+850 MHz ECO              22.1 ps          9.2 ps           +26.0 ps
+1 GHz base               23.9 ps          9.1 ps           +26.7 ps
+1 GHz ECO                23.3 ps          8.9 ps           +26.6 ps
+Eight-lane base          25.0 ps          9.1 ps           +27.5 ps
 Eight-lane ECO           23.7 ps          9.1 ps           +27.3 ps
 =======================  ===============  ===============  ===============
 
-In the 850 MHz ECO revision the worst path is a base path that the change
-does not touch. The base flow ends with what routing leaves it in its own extraction, and keeps
-25 ps only on the paths that the leakage recovery finds above that floor:
-in run 33 the 850 MHz base ended at +16.0 ps (into
-``u_intra_pred.pred_out[68]``), the 1 GHz base at +22.0 ps and the
-eight-lane base at +25.0 ps. The 850 MHz ECO revision therefore misses the
-20 ps that release 1.3 asks in its views (``signoff/pending``), and a chip
-that times the 850 MHz views finds +16.3 ps. The metal-only ECO can mend
-timing only with spare buffers and rerouting, and ends at +16.0, +22.0 and
-+19.2 ps in that extraction. The hold figures of the Hold section are the
-sign-off's.
+The base flow keeps 25 ps in its own extraction where it can. Before the
+leakage recovery swaps any cell toward RVT, it raises the paths that end
+the routing under that floor by faster flavours in place. In run 34 this
+lifted every such path of the 850 MHz and eight-lane bases. On the 1 GHz
+base three endpoints stayed under the floor, because no further swap on
+their paths met the recovery's conditions, and the stage ended at
++23.5 ps. The metal-only ECO can mend timing only with spare buffers and
+rerouting, so each ECO revision keeps what its rewired nets leave, at least
+the 20 ps that release 1.3 asks. The hold figures of the Hold section are
+the sign-off's.
 
 Clocks and resets
 -----------------
@@ -145,7 +146,7 @@ asserted asynchronously, and the block synchronizes their release. In scan
 shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 The chip balances its clock tree against the block's insertion delay, which
-the project's clock report gives for each grade's base in run 33. It is taken from the
+the project's clock report gives for each grade's base in run 34. It is taken from the
 clock pin to each register clock pin, midway between early and late arrival,
 and the spread between the earliest and the latest register is the skew. The
 last column is the largest distance of a memory's clock pin from the mean,
@@ -170,7 +171,7 @@ both corners. The two grades' trees differ by 2.6 ps on ``clk`` and 18 ps on
 ``hclk`` at SS, and the chip must balance each grade against its own means.
 
 No clock report is made of the ECO revisions. Their sign-off's ``frozen``
-check (run 33) finds the clock tree of each unchanged, with no exception,
+check (run 34) finds the clock tree of each unchanged, with no exception,
 since the two flops that the change uses are spare flops that the base
 already hangs on leaves of the sequencer's clock gate (the 7,517 sinks on
 ``clk`` count them). The table therefore stands for the ECO revision as
@@ -208,7 +209,7 @@ the block keeps at least 13.5 ps (1,260 pins a level, read from the
 sign-off's timing by ``scripts/memory_hold.py``), since the flow mends those
 pins to 18 ps in its own extraction. Between other registers the worst is a
 scan input: 7.1 and 7.6 ps at 850 MHz and 7.2 and 6.9 ps at 1 GHz, base
-and ECO (run 33). At the ports hold is taken against the minimum delay of 0 ps,
+and ECO (run 34). At the ports hold is taken against the minimum delay of 0 ps,
 with the 8 ps hold uncertainty and 5% OCV of the sign-off.
 
 ==========================  ===============  ===============  ===============  ===============
@@ -305,8 +306,8 @@ must place each instance so that its bumps fall on these points, or repeat
 the analysis with its own.
 
 The drop is static, from the power of the workload run at TT at each
-grade's clock (56.32 mW and 56.35 mW at 850 MHz, 66.99 mW and 67.02 mW at
-1 GHz, base and ECO, in run 33). The specification's limit of 2% per rail
+grade's clock (56.32 mW and 56.34 mW at 850 MHz, 66.99 mW and 67.02 mW at
+1 GHz, base and ECO, in run 34). The specification's limit of 2% per rail
 covers the block, the chip's grid and the package together, since their
 drops add. The chip's grid and package must therefore keep within what the
 block leaves at each instance.
@@ -359,14 +360,13 @@ Level       Power (TT)   Memories, Liberty   Memories, fixed     Specification's
 Eight-lane  57.25 mW     28.778 mW           21.000 mW           28.47 mW
 ==========  ===========  ==================  ==================  ===============
 
-The split is that of ``scripts/hold_power.py`` on the bases of run 33; the
+The split is that of ``scripts/hold_power.py`` on the bases of run 34; the
 ECO revisions differ by less than 0.03 mW.
 
 The rule deck draws 77 of the die's 384 windows in a run. Over three draws
-it checked 158 and 157 windows of the 850 MHz base and ECO revision of
-release 1.3 and 160 of each 1 GHz revision (runs 25 and 26), with no
-violation, so the chip's own DRC of its merged layout must cover the block
-in full.
+it checked 159 windows of each 850 MHz revision and 157 of each 1 GHz
+revision of run 34, with no violation, so the chip's own DRC of its merged
+layout must cover the block in full.
 
 Eight-lane derivative (release 1.4)
 -----------------------------------
@@ -413,8 +413,8 @@ Supply bumps               VDD at x = 22.688 to 222.688 um in steps of
 
 The views are made as for the base (``make views GRADE=rq8``, with
 ``REVISION=eco`` for the ECO revision, read back by ``make views-check``),
-into ``build/rq8/views/``. Run 33 signs off +27.5 ps of setup at SS and
+into ``build/rq8/views/``. Run 34 signs off +27.5 ps of setup at SS and
 +6.9 ps of hold at FF on ``imr_rq8``, and +27.3 and +7.2 ps on
-``imr_rq8_eco``. Read back from the ECO revision's views, with the flow's
-extraction, the block keeps +23.7 ps of setup at SS and +9.1 ps of hold at
-FF; the base's views of run 33 were not read back.
+``imr_rq8_eco``. Read back from the views, with the flow's extraction, the
+base keeps +25.0 ps of setup at SS and +9.1 ps of hold at FF, and the ECO
+revision +23.7 and +9.1 ps.

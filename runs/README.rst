@@ -98,4 +98,18 @@ Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Re
 33   1e0e39f  1 GHz ECO    +26.6   0        +6.9   -         0    -           ``33``
 33   1e0e39f  rq8          +27.5   0        +6.9   -         0    -           ``33``
 33   1e0e39f  rq8 ECO      +27.3   0        +7.2   -         0    -           ``33``
+34   7f30575  record       +28.2   0        +7.1   -         0    -           ``34``
+34   7f30575  ECO          +26.0   0        +7.6   -         0    -           ``34``
+34   7f30575  1 GHz        +26.7   0        +7.2   -         0    -           ``34``
+34   7f30575  1 GHz ECO    +26.6   0        +6.9   -         0    -           ``34``
+34   7f30575  rq8          +27.5   0        +6.9   -         0    -           ``34``
+34   7f30575  rq8 ECO      +27.3   0        +7.2   -         0    -           ``34``
+34   7f30575  DRC          -       -        -      -         0    -           ``34``
+34   7f30575  reserve      +18.8   0        +9.3   -         0    -           ``34``
+34   eb5cd99  release      +28.2   0        +7.1   -         0    -           ``34``
+34   eb5cd99  ECO          +26.0   0        +7.6   -         0    -           ``34``
+34   eb5cd99  1 GHz        +26.7   0        +7.2   -         0    -           ``34``
+34   eb5cd99  1 GHz ECO    +26.6   0        +6.9   -         0    -           ``34``
+34   eb5cd99  rq8          +27.5   0        +6.9   -         0    -           ``34``
+34   eb5cd99  rq8 ECO      +27.3   0        +7.2   -         0    -           ``34``
 ===  =======  ===========  ======  =======  =====  ========  ===  ==========  ======
