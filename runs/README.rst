@@ -110,6 +110,8 @@ Run  Commit   Stage        WNS     TNS      Hold   Overflow  DRC  Area (um2)  Re
 34   eb5cd99  ECO          +26.0   0        +7.6   -         0    -           ``34``
 34   eb5cd99  1 GHz        +26.7   0        +7.2   -         0    -           ``34``
 34   eb5cd99  1 GHz ECO    +26.6   0        +6.9   -         0    -           ``34``
+34   eb5cd99  rel. stop    -       -        -      -         -    -           ``34``
 34   eb5cd99  rq8          +27.5   0        +6.9   -         0    -           ``34``
 34   eb5cd99  rq8 ECO      +27.3   0        +7.2   -         0    -           ``34``
+34   2d514b1  rq8 proof    -       -        -      -         -    -           ``34``
 ===  =======  ===========  ======  =======  =====  ========  ===  ==========  ======
